@@ -1,7 +1,7 @@
 package agusan_pkg;
 
   // sizing
-  parameter int N_LANES = 2;
+  parameter int N_LANES = 1;
 
   // memory read latencies, request cycle to registered data
   parameter int STORE_RD_LAT = 2;
