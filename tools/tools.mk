@@ -1,0 +1,6 @@
+# synthesis by gatesyn, placement and routing by laypnr
+THREADS := 8
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = gatesyn $(SYNTH_SCRIPT)
+PNR = laypnr -threads $(THREADS) -exit
