@@ -1,0 +1,86 @@
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+TOP := agusan_slrx
+ODB_PYTHON := openroad -python -no_init -exit
+
+RTL_UNITS := $(filter-out rtl/agusan_pkg.sv rtl/$(TOP).sv,$(sort $(wildcard rtl/*.sv rtl/*.v)))
+RTL := rtl/agusan_pkg.sv $(RTL_UNITS) $(EXTRA_RTL) rtl/$(TOP).sv
+SDC := constraints/common.sdc constraints/functional.sdc constraints/fast.sdc constraints/slow.sdc \
+       constraints/shift.sdc
+MODES := fast slow shift
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/floorplan/2_5_scan.odb
+PLACED_DB := $(BUILD)/place/3_2_detail.odb
+
+.PHONY: all synth floorplan place check early FORCE
+all: place
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(BUILD)/place/timing.txt
+
+# A stage reruns when the content of its inputs changes: each stamp holds their hashes and is
+# rewritten only when they differ, so make's dates follow the content.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# synthesis
+SYNTH_INPUTS := $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH) $(RTL))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha
+	mkdir -p $(@D)/units
+	$(SYNTH) units $(@D)/units constraints/fast.sdc $(RTL) > $(@D)/units/synth.log 2>&1 & \
+	$(SYNTH) flat $(@D) constraints/fast.sdc $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	wait $$! || { tail -20 $(@D)/units/synth.log; exit 1; }
+	grep -E "FLOW-040" $(@D)/synth.log
+	python3 tools/cell_counts.py $(@D)/units/cell_usage.rpt $@ > $(@D)/units.txt
+	cat $(@D)/units.txt
+
+# floorplan, macros, pins, power grid and scan flops
+FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/settings.tcl flow/design.py flow/floorplan.py flow/pins.py \
+                    flow/read.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(BUILD)/floorplan/inputs.sha: FORCE $(NETLIST)
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR))
+
+$(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
+	$(ODB_PYTHON) flow/floorplan.py $(NETLIST) $(@D) > $(@D)/plan.log 2>&1 || { tail -20 $(@D)/plan.log; exit 1; }
+	$(ODB_PYTHON) flow/pins.py $(NETLIST) $(@D) >> $(@D)/plan.log 2>&1 || { tail -20 $(@D)/plan.log; exit 1; }
+	grep -E "^(floorplan|pins):" $(@D)/plan.log
+	STAGE_DIR=$(@D) NETLIST=$(NETLIST) $(PNR) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
+	    || { tail -20 $(@D)/floorplan.log; exit 1; }
+	grep -E "^(floorplan|scan swap):" $(@D)/floorplan.log
+
+# global and detailed placement, then timing in each mode, two at a time
+PLACE_INPUTS := $(BUILD)/floorplan/floorplan.def $(SDC) flow/settings.tcl flow/read.tcl flow/place.tcl \
+                flow/report.tcl
+$(BUILD)/place/inputs.sha: FORCE $(FLOORPLAN_DB)
+	$(call stamp,$(PLACE_INPUTS),$(PNR))
+
+$(PLACED_DB): $(BUILD)/place/inputs.sha
+	STAGE_DIR=$(@D) FLOORPLAN_DB=$(FLOORPLAN_DB) $(PNR) flow/place.tcl > $(@D)/place.log 2>&1 \
+	    || { tail -20 $(@D)/place.log; exit 1; }
+
+$(BUILD)/place/timing.txt: $(PLACED_DB)
+	for group in "fast slow" shift; do \
+	    for mode in $$group; do \
+	        STAGE_DIR=$(@D) PLACED_DB=$(PLACED_DB) MODE=$$mode $(PNR) flow/report.tcl > $(@D)/report_$$mode.log 2>&1 & \
+	    done; wait; \
+	done
+	cat $(foreach mode,$(MODES),$(@D)/timing_$(mode).txt) > $@
+	cat $@
+
+# floorplan targets held against the placed layout
+check: $(PLACED_DB)
+	$(ODB_PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def $(BUILD)/floorplan/plan.json
+
+# constraints and taps before routing
+early: $(PLACED_DB)
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def

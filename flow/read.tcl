@@ -1,0 +1,23 @@
+source flow/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner SS
+
+set_thread_count $threads
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_lef $platform/lef/$macro.lef
+}
+
+foreach vt {LVT RVT SLVT} {
+    foreach {group stamp} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}

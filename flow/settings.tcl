@@ -1,0 +1,32 @@
+# floorplan targets
+set top agusan_slrx
+set utilization 0.63
+set aspect 1.5
+set core_margin 1.08
+set site asap7sc7p5t
+
+# macros
+set north_store u_gridbuf
+set south_store u_hstore
+set macro_halo 1.0
+set pair_channel_min 6.0
+set coef_channel 8.0
+set coef_gap 2.0
+
+# pins
+set west_pin_layer M4
+set north_pin_layer M5
+set pin_spacing_min 0.192
+
+# layers
+set rail_layer M1
+set signal_layers M2-M7
+set top_layer M7
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# placement
+set place_density 0.72
+set threads 8
