@@ -59,7 +59,7 @@ module dmrs_smooth
       window <= {queue[0], window[7:1]};
   end
 
-  // output schedule, three cycles ahead of the products; output n uses window start
+  // output schedule, four cycles ahead of the products; output n uses window start
   // s = min(max(m - 3, 0), M - 8), so the window moves after pair outputs m = 3 to M - 6
   typedef enum logic [1:0] {
     WAIT,
@@ -97,7 +97,7 @@ module dmrs_smooth
     case (sched)
       FILL:
         issue_shift = queue_free != '0;
-      // an output starts in an odd cycle, so its store write six cycles later is odd too
+      // an output starts in an odd cycle, so its store write eight cycles later is odd too
       PHASE0:
         if (owed)
           issue_shift = queue_free != '0;
@@ -193,82 +193,115 @@ module dmrs_smooth
   end
 
   // operation pipe up to the products
-  logic [3:1] pipe_shift;
-  logic [3:1] pipe_product;
-  logic [3:1] pipe_phase;
-  logic [3:1] pipe_first;
-  logic [1:0] pipe_count [3:1];
+  logic [4:1] pipe_shift;
+  logic [4:1] pipe_product;
+  logic [4:1] pipe_phase;
+  logic [4:1] pipe_first;
+  logic [1:0] pipe_count [4:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pipe_shift <= '0;
       pipe_product <= '0;
     end else begin
-      pipe_shift <= {pipe_shift[2:1], issue_shift};
-      pipe_product <= {pipe_product[2:1], issue_product};
+      pipe_shift <= {pipe_shift[3:1], issue_shift};
+      pipe_product <= {pipe_product[3:1], issue_product};
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_phase <= {pipe_phase[2:1], issue_phase};
-    pipe_first <= {pipe_first[2:1], issue_first};
+    pipe_phase <= {pipe_phase[3:1], issue_phase};
+    pipe_first <= {pipe_first[3:1], issue_first};
     pipe_count[1] <= count;
     pipe_count[2] <= pipe_count[1];
     pipe_count[3] <= pipe_count[2];
+    pipe_count[4] <= pipe_count[3];
   end
 
-  assign shift = pipe_shift[3];
+  assign shift = pipe_shift[4];
 
-  // products, four components per cycle in two sums of four taps
+  // The taps are taken into a local register, a cycle after they leave the tap memory, so the
+  // products start from registers placed next to them.
+  logic [127:0] tap_held;
+
+  always_ff @(posedge clk)
+    tap_held <= tap_rd_data;
+
+  // The window half select drives 512 multiplexers, so it is registered once per point and
+  // component to keep its load off the product path.
+  logic [31:0] half_select;
+
+  always_ff @(posedge clk)
+    half_select <= {32{pipe_phase[3]}};
+
+  // products, four components per cycle, summed by pairs of taps
   logic signed [15:0] tap [8];
   logic signed [15:0] point [8][4];
-  logic signed [33:0] sum_low [4];
-  logic signed [33:0] sum_high [4];
+  logic signed [32:0] pair [4][4];
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      tap[j] = $signed(tap_rd_data[16*j +: 16]);
+      tap[j] = $signed(tap_held[16*j +: 16]);
       for (int c = 0; c < 4; c++)
-        point[j][c] = $signed(window[j][64*pipe_phase[3] + 16*c +: 16]);
+        point[j][c] = $signed(window[j][64*half_select[4*j+c] + 16*c +: 16]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      sum_low[c] <= tap[0] * point[0][c] + tap[1] * point[1][c]
-                  + tap[2] * point[2][c] + tap[3] * point[3][c];
-      sum_high[c] <= tap[4] * point[4][c] + tap[5] * point[5][c]
-                   + tap[6] * point[6][c] + tap[7] * point[7][c];
-    end
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 4; k++)
+        pair[c][k] <= 33'(tap[2*k] * point[2*k][c]) + 33'(tap[2*k+1] * point[2*k+1][c]);
   end
 
-  logic       sum_valid;
-  logic       sum_phase;
-  logic       sum_first;
-  logic [1:0] sum_count;
+  logic       pair_valid;
+  logic       pair_phase;
+  logic       pair_first;
+  logic [1:0] pair_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pair_valid <= 1'b0;
+    else
+      pair_valid <= pipe_product[4];
+  end
+
+  always_ff @(posedge clk) begin
+    pair_phase <= pipe_phase[4];
+    pair_first <= pipe_first[4];
+    pair_count <= pipe_count[4];
+  end
+
+  // sum with the rounding constant
+  logic signed [34:0] total [4];
+  logic               sum_valid;
+  logic               sum_phase;
+  logic               sum_first;
+  logic [1:0]         sum_count;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      total[c] <= 35'(pair[c][0]) + 35'(pair[c][1]) + 35'(pair[c][2]) + 35'(pair[c][3]) + 35'sd8192;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       sum_valid <= 1'b0;
     else
-      sum_valid <= pipe_product[3];
+      sum_valid <= pair_valid;
   end
 
   always_ff @(posedge clk) begin
-    sum_phase <= pipe_phase[3];
-    sum_first <= pipe_first[3];
-    sum_count <= pipe_count[3];
+    sum_phase <= pair_phase;
+    sum_first <= pair_first;
+    sum_count <= pair_count;
   end
 
-  // rounding and the store write, which lands in an odd cycle
-  logic signed [34:0] total [4];
-  logic [63:0]        half;
+  // saturation and the store write, which lands in an odd cycle
+  logic [63:0] half;
 
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      total[c] = 35'(sum_low[c]) + 35'(sum_high[c]) + 35'sd8192;
+    for (int c = 0; c < 4; c++)
       half[16*c +: 16] = sat16(21'(total[c] >>> 14));
-    end
   end
 
   logic [2:0] bank;
@@ -306,7 +339,7 @@ module dmrs_smooth
   end
 
   assign busy = sched != WAIT || queue_fill != '0 || |pipe_product || |pipe_shift
-              || sum_valid || hs_wr_en;
+              || pair_valid || sum_valid || hs_wr_en;
 
   // checks
   always_ff @(posedge clk) begin

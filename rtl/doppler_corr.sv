@@ -34,7 +34,8 @@ module doppler_corr
     OP_E0,
     OP_E1,
     OP_T0,
-    OP_T1
+    OP_T1,
+    OP_HOLD
   } op_t;
 
   function automatic logic signed [23:0] sat24(logic signed [27:0] x);
@@ -56,7 +57,7 @@ module doppler_corr
 
   // Reads of pair 2q run two comb pairs ahead. Pairs 0 and 2 of a finished symbol are read
   // PREFETCH_DELAY cycles after its last RE, when the estimator has written its last pair (at
-  // most 50 cycles) and before a correlated symbol can follow (one data symbol, 120 cycles).
+  // most 52 cycles) and before a correlated symbol can follow (one data symbol, 120 cycles).
   logic        req_valid;
   logic        req_slot;
   logic        req_prefetch;
@@ -158,7 +159,8 @@ module doppler_corr
   // Each comb pair takes C0 C1 (correlation, entries 0-1 then 2-3) when its point arrives and
   // then E0 E1 (energy of the next pair), so the last pair only waits for C0 C1. A point reaches
   // dp two cycles after its second RE is on the DMRS port, which lets the operation and its
-  // operands be registered one cycle ahead.
+  // operands be registered one cycle ahead. After the last C1 one idle cycle lets the energy sum
+  // settle before T0 reads Es.
   op_t         op;
   op_t         op_d;
   logic        points_on;
@@ -183,7 +185,8 @@ module doppler_corr
     else
       case (op)
         OP_C0: op_d = OP_C1;
-        OP_C1: op_d = c_last ? OP_T0 : OP_E0;
+        OP_C1: op_d = c_last ? OP_HOLD : OP_E0;
+        OP_HOLD: op_d = OP_T0;
         OP_E0: op_d = OP_E1;
         OP_T0: op_d = OP_T1;
         default: op_d = OP_NONE;
@@ -266,21 +269,28 @@ module doppler_corr
     b_point <= op_d == OP_C0;
   end
 
-  // products, shared by correlation, energy and the class thresholds
+  // The C0 point is taken from dp into the multiplier inputs, so the multipliers start from
+  // local registers only.
+  logic signed [16:0] mul_a [4];
   logic signed [24:0] mul_b [4];
-  logic signed [41:0] product [4];
+  op_t                op_mul;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++)
-      mul_b[i] = b_point ? 25'($signed(dp.data[16*i +: 16])) : opr_b[i];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      mul_a[i] <= opr_a[i];
+      mul_b[i] <= b_point ? 25'($signed(dp.data[16*i +: 16])) : opr_b[i];
+    end
+    op_mul <= op;
   end
 
-  op_t op_sum;
+  // products, shared by correlation, energy and the class thresholds
+  logic signed [41:0] product [4];
+  op_t                op_sum;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++)
-      product[i] <= opr_a[i] * mul_b[i];
-    op_sum <= op;
+      product[i] <= mul_a[i] * mul_b[i];
+    op_sum <= op_mul;
   end
 
   // accumulation
@@ -306,10 +316,11 @@ module doppler_corr
   end
 
   // recursive smoothing, Es ahead of Cs; the first correlation after reset loads the state
-  logic [4:1]         closing;
+  logic [7:1]         closing;
   logic               loaded;
   logic signed [23:0] cs;
   logic signed [23:0] cn;
+  logic signed [23:0] cn_held;
   logic [23:0]        en;
   logic signed [24:0] es_step;
   logic signed [24:0] cs_step;
@@ -318,26 +329,28 @@ module doppler_corr
     if (!rst_n)
       closing <= '0;
     else
-      closing <= {closing[3:1], op == OP_C0 && dp.sym_last};
+      closing <= {closing[6:1], op == OP_C0 && dp.sym_last};
   end
 
   assign en = usat24(28'(acc_e[43:16]));
   assign cn = sat24(acc_c[43:16]);
   assign es_step = (25'($signed({1'b0, en})) - 25'($signed({1'b0, es}))) >>> iir_shift;
   assign es_next = loaded ? 24'(25'($signed({1'b0, es})) + es_step) : en;
-  assign cs_step = (25'(cn) - 25'(cs)) >>> iir_shift;
+  assign cs_step = (25'(cn_held) - 25'(cs)) >>> iir_shift;
 
   always_ff @(posedge clk) begin
-    if (closing[1])
+    if (closing[2])
       es <= es_next;
-    if (closing[3])
-      cs <= loaded ? 24'(25'(cs) + cs_step) : cn;
+    if (closing[4])
+      cn_held <= cn;
+    if (closing[5])
+      cs <= loaded ? 24'(25'(cs) + cs_step) : cn_held;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       loaded <= 1'b0;
-    else if (closing[3])
+    else if (closing[5])
       loaded <= 1'b1;
   end
 
@@ -354,14 +367,19 @@ module doppler_corr
       above[4+i] = scaled_cs < $signed({2'b00, product[i][39:0]});
   end
 
+  logic [2:0] class_count;
+
   always_comb begin
-    speed_class = '0;
+    class_count = '0;
     for (int i = 0; i < 7; i++)
-      speed_class = speed_class + 3'(above[i]);
+      class_count = class_count + 3'(above[i]);
   end
 
+  always_ff @(posedge clk)
+    speed_class <= class_count;
+
   assign correlated = closing[1];
-  assign class_valid = closing[4];
+  assign class_valid = closing[7];
   assign busy = busy_corr | req_valid | hs_rd_en | |flight;
 
   // checks
