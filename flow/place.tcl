@@ -6,13 +6,36 @@ read_sdc constraints/fast.sdc
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*}
 
+# The clock gates, the OR and both test muxes stand fixed at the die centre, so that the tree has
+# the same reach to every corner of the core.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set clock_insts [lmap cell [get_cells $clock_mux_cells] { sta::sta_to_db_inst $cell }]
+set width [tcl::mathop::+ {*}[lmap inst $clock_insts { [$inst getMaster] getWidth }]]
+set centre_y [expr {([$die yMax] + [$die yMin]) / 2}]
+foreach row [$block getRows] {
+    set origin [lindex [$row getOrigin] 1]
+    if {$origin <= $centre_y && $centre_y < $origin + [[$row getSite] getHeight]} break
+}
+set site_width [[$row getSite] getWidth]
+set row_x [lindex [$row getOrigin] 0]
+set x [expr {$row_x + (([$die xMax] + [$die xMin] - $width) / 2 - $row_x) / $site_width * $site_width}]
+foreach inst $clock_insts {
+    place_inst -name [$inst getName] -location [list [expr {double($x) / $dbu}] [expr {double($origin) / $dbu}]] \
+        -orientation [$row getOrient] -status FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
+}
+puts "place: [llength $clock_insts] clock mux cells fixed at the die centre"
+
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $build/3_1_global.odb
 
-# electrical repair and legalization
+# electrical and setup repair, then legalization
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

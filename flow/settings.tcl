@@ -29,4 +29,7 @@ set tap_distance 25.0
 
 # placement
 set place_density 0.72
+set place_setup_margin 0.0
+set clock_mux_cells {u_clk_rst/u_clk_mux/u_fast_gate/u_icg u_clk_rst/u_clk_mux/u_slow_gate/u_icg
+    u_clk_rst/u_clk_mux/u_mux_or u_clk_rst/u_core_tmux u_clk_rst/u_hclk_tmux}
 set threads 8
