@@ -84,3 +84,18 @@ check: $(PLACED_DB)
 # constraints and taps before routing
 early: $(PLACED_DB)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def
+
+# negative slack of the placed design must stand in signoff/pending
+check-slack: $(BUILD)/place/timing.txt
+	python3 flow/check_slack.py $(TOP) signoff/pending $(BUILD)/place/timing_*.txt
+
+# what CI runs on every landing
+.PHONY: ci check-slack test
+test:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	python3 -m pytest -q tests/test_model.py
+	tests/check_cases.sh
+	tests/units/run.sh $(BUILD)/units
+
+ci: test
+	$(MAKE) place check check-slack early

@@ -1,0 +1,160 @@
+Agusan-SLRX design review
+=========================
+
+The plan was reviewed before design work against the requirements alone.
+Each finding was worked through with numbers, and the plan was changed for
+it. Findings R1 to R13 come from the first review, and S1 to S5 from a
+second reading of the plan. The last column names the test or run that
+covers each one. Runs are those of the top-level testbench
+(``+test=NAME``) unless another script is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - serious
+     - The kit models of fakeram_256x128 and fakeram_256x64 OR a write
+       into the old word, so a grid-buffer word written twice reads the OR
+       of both, and the second span of any run is wrong.
+     - One project model for all three macros (plain write, read data
+       unknown after a cycle with ce_in low), used in every simulation and
+       as the macros' sign-off model.
+     - workload (second slot bit-exact); the macro model's own test
+   * - R2
+     - serious
+     - At 106 RBs the last smoother outputs all need the last despread
+       point, so a correlator fed by the smoother ends 16 to 18 cycles
+       late and latency reaches 44 to 46 cycles.
+     - The correlation takes despread points against the previous
+       symbol's stored smoothed estimate, so the smoother is off the
+       serial path (28 cycles planned).
+     - workload (FIGURE latency_cycles), goal bench_max_latency_cycles
+   * - R3
+     - serious
+     - One lane at QPSK needs 8 REs for a full beat, so the first beat
+       leaves 37 to 38 cycles after the DMRS symbol.
+     - A span's first beat carries only its first two REs.
+     - modulations (QPSK latency); one-lane run outside the signed-off
+       build
+   * - R4
+     - serious
+     - DMRS at 1, 6, 11: the next slot's first DMRS symbol is written into
+       the group that the tracker reads for a cross-slot correlation.
+     - The H store is addressed by a DMRS counter modulo 4 across slots,
+       and the first DMRS symbol of a slot is not correlated.
+     - patterns (two 3-DMRS slots, then a 4-DMRS slot); the H store's
+       one-access-per-macro assertion
+   * - R5
+     - serious
+     - Pattern 1, 4, 7, 10 with llr_ready low for a span: the next class
+       overwrites the single broadcast register before the held pairs are
+       interpolated.
+     - Two weight sets per lane, selected by a span bit that travels with
+       every pair.
+     - stalls (llr_ready low across a following span, classes differ)
+   * - R6
+     - serious
+     - hresetn alone in SLOW resets the rate register and moves clk_core
+       to 1,050 MHz in mid-symbol.
+     - The rate register resets only with both resets asserted, and the
+       datapath uses a configuration copy taken at slot start.
+     - resets (hresetn alone in SLOW mid-span, LLRs bit-exact)
+   * - R7
+     - serious
+     - rst_n alone stops clk_core, so synchronously reset flops never
+       clear, the handshakes freeze high and an AHB access hangs.
+     - clk_core keeps running; grid_ready and llr_valid are gated by the
+       asynchronously asserted core reset; AHB stores answer ERROR during
+       the core reset.
+     - resets (rst_n alone mid-span, handshakes checked every cycle,
+       transfer in the first cycle after release)
+   * - R8
+     - serious
+     - After rst_n the first DMRS symbol is correlated against an H-store
+       word never written, and the unknown class corrupts the weight
+       memories through the kit model.
+     - A valid bit cleared by rst_n; the first correlation after reset
+       loads the recursive state; state and class are reset control
+       registers.
+     - four-state netlist simulation (no control output unknown after
+       reset); gatesim from random starts
+   * - R9
+     - serious
+     - About 45 multipliers per lane and 32 in the smoother give about
+       105,000 cells at two lanes against 85,000.
+     - Size rebased to about 96,000; the first synthesis sets N_LANES
+       nearest 85,000, under about 110,000.
+     - first synthesis cell count by unit, in runs/
+   * - R10
+     - serious
+     - Insertion through the mux and test mux over the die is about
+       400 ps with LVT clock buffers, against 380 ps.
+     - SLVT clock buffers, the mux at the die centre, a trunk on M5 to
+       M7.
+     - own insertion and skew script, both modes, from the first clock
+       tree on
+   * - R11
+     - minor
+     - The drop was planned at the typical corner (21 mV at 0.70 V); the
+       targets' corner is SS at 0.63 V, where 3% is 18.9 mV.
+     - The drop is analysed at SS.
+     - signoff ir
+   * - R12
+     - minor
+     - A weight or tap word comes from several 32-bit writes, so a
+       datapath read between them sees a torn word.
+     - A holding register collects the word and writes it in one cycle.
+     - ahb (weights loaded while a span drains, bit-exact)
+   * - R13
+     - minor
+     - The sequencer waited for idle before holding grid_ready, leaving
+       cycles in which REs still entered.
+     - Hold first, then wait for idle in clk_core, then switch.
+     - modeswitch (grid_valid high across the request)
+   * - S1
+     - serious
+     - A rate request that meets an open slot: part of a DMRS symbol is
+       taken before the hold, the rest can never enter, the datapath never
+       idles and the sequencer waits for ever.
+     - The hold applies in clk_core only at a slot boundary, so the open
+       slot is received and drained first.
+     - modeswitch (request in mid-slot)
+   * - S2
+     - serious
+     - Mask 1, 4, 7, 10 under back-pressure: a set counted free while no
+       pair of its waiting span was in flight gets the extrapolation
+       weights of the next span.
+     - A set is in use from its write until the last pair of its span has
+       passed interpolation; the tracker waits for it.
+     - stalls (llr_ready low across a whole following span)
+   * - S3
+     - serious
+     - rst_n alone in mid-slot: the rest of the slot has no opening
+       estimate, so the span either never drains or uses a stale one.
+     - After rst_n the core drops REs until a committed configuration is
+       taken at a slot start, and sends no LLRs for the dropped part.
+     - resets (rst_n alone mid-slot, then the next slot bit-exact)
+   * - S4
+     - serious
+     - Software rewrites the c_init registers while a slot runs, and the
+       copy at slot start mixes two slots' values, or a value never
+       written.
+     - COMMIT freezes the whole set in hclk until clk_core has taken it
+       by handshake at a slot start; configuration writes while pending
+       get ERROR.
+     - ahb (commit during a slot, writes while pending)
+   * - S5
+     - serious
+     - Both resets asserted in SLOW set the fast enable at once and
+       bypass the interlock, so clk_core can pulse for 50 ps.
+     - Only the rate register resets; the mux flops have no reset and
+       hand over through the interlock. The reset length covers the
+       handover.
+     - clock mux test with both resets in SLOW; mode-switch netlist
+       simulation with a pulse monitor

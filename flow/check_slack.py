@@ -1,0 +1,47 @@
+"""Fail on negative slack of a flow stage that signoff/pending does not list.
+
+Each MODE line of the stage's timing files reads 'mode NAME wns PS tns PS hold PS'. A negative
+setup or hold slack must be covered by a pending row NAME:slack:setup/MODE/SS or
+NAME:slack:hold/MODE/SS (wildcards allowed)."""
+
+import fnmatch
+import pathlib
+import sys
+
+
+def pending_keys(path):
+    keys = []
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            keys.append(words[0])
+    return keys
+
+
+def main(top, pending, files):
+    keys = pending_keys(pending)
+    misses = []
+    read = 0
+    for name in files:
+        for line in pathlib.Path(name).read_text().splitlines():
+            words = line.split()
+            if len(words) != 8 or words[0] != "mode" or words[2:7:2] != ["wns", "tns", "hold"]:
+                raise SystemExit(f"check_slack: unreadable line in {name}: {line!r}")
+            mode, setup, hold = words[1], float(words[3]), float(words[7])
+            read += 1
+            for kind, slack in (("setup", setup), ("hold", hold)):
+                item = f"{top}:slack:{kind}/{mode}/SS"
+                listed = any(fnmatch.fnmatchcase(item, key) for key in keys)
+                print(f"{item} {slack:.1f} ps{' (pending)' if slack < 0 and listed else ''}")
+                if slack < 0 and not listed:
+                    misses.append(item)
+    if not read:
+        raise SystemExit("check_slack: no timing lines read")
+    if misses:
+        raise SystemExit("check_slack: negative slack not listed in pending: " + ", ".join(misses))
+
+
+if __name__ == "__main__":
+    if len(sys.argv) < 4:
+        raise SystemExit("usage: check_slack.py TOP PENDING TIMING.txt...")
+    main(sys.argv[1], sys.argv[2], sys.argv[3:])
