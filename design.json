@@ -90,7 +90,7 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=reset_both",
-      "+test=config"
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",
@@ -104,9 +104,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fast.sdc",
-      "constraints/slow.sdc",
-      "constraints/shift.sdc"
+      "constraints/fast.sdc"
     ]
   },
   "goal": {

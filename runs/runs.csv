@@ -3,3 +3,9 @@ run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-23-place,e4f4897ff98e,place,fast,-165.3,-193409.1,48.7,0.0991,,51091,SS; placement parasitics; ideal clocks; no timing repair
 2026-12-23-place,e4f4897ff98e,place,slow,531.8,0.0,48.7,0.0991,,51091,SS; placement parasitics; ideal clocks
 2026-12-23-place,e4f4897ff98e,place,shift,658.8,0.0,48.7,0.0991,,51091,SS; placement parasitics; ideal clocks
+2026-12-23-place-1lane,0d3ee10,place,fast,-174.7,-151945.7,46.5,0.0989,,45370,N_LANES 1; SS; placement parasitics; ideal clocks; no timing repair
+2026-12-23-place-1lane,0d3ee10,place,slow,555.8,0.0,46.5,0.0989,,45370,N_LANES 1; SS; placement parasitics; ideal clocks
+2026-12-23-place-1lane,0d3ee10,place,shift,738.5,0.0,46.5,0.0989,,45370,N_LANES 1; SS; placement parasitics; ideal clocks
+ci-b17a7b2,b17a7b2,place,fast,25.2,0.0,44.9,0.0987,,45978,CI on a clean clone; setup repair in placement; registered smoother and correlator operands
+ci-b17a7b2,b17a7b2,place,slow,657.8,0.0,44.9,0.0987,,45978,CI on a clean clone
+ci-b17a7b2,b17a7b2,place,shift,700.0,0.0,40.0,0.0987,,45978,CI on a clean clone
