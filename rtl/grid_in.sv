@@ -83,6 +83,7 @@ module grid_in
     .in_ready  (ready_q),
     .in_data   ({grid_data, grid_sym, grid_first, grid_last}),
     .stop      (hold_seen && (state_next == SKIP || state_next == IDLE)),
+    .single    (hold_seen),
     .out_valid (head_valid),
     .out_pop   (pop),
     .out_data  (head)

@@ -7,12 +7,14 @@ module grid_skid #(
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   input  logic             stop,
+  input  logic             single,
   output logic             out_valid,
   input  logic             out_pop,
   output logic [WIDTH-1:0] out_data
 );
 
-  // two entries, so that ready can come from a flop
+  // two entries, so that ready can come from a flop; single keeps at most one, so that a stop
+  // decided on the head takes effect before a second entry is taken
   logic [1:0]       count;
   logic [1:0]       count_next;
   logic [WIDTH-1:0] spare;
@@ -37,7 +39,7 @@ module grid_skid #(
       in_ready <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= count_next != 2'd2 && !stop;
+      in_ready <= !stop && (single ? count_next == 2'd0 : count_next != 2'd2);
     end
   end
 
