@@ -90,6 +90,7 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=reset_both",
+      "+test=rate_open",
       "+test=scan"
     ]
   },
@@ -104,7 +105,9 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fast.sdc"
+      "constraints/fast.sdc",
+      "constraints/slow.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": {

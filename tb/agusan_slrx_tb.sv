@@ -45,6 +45,7 @@ module agusan_slrx_tb;
   real  fast_ns;
   real  t_fast_edge;
   real  t_slow_edge;
+  real  t_scan_edge;
   real  t_rst_change;
   logic clk_fast;
   logic clk_slow;
@@ -87,9 +88,22 @@ module agusan_slrx_tb;
 
   initial begin
     scan_clk = 0;
+    t_scan_edge = -1.0;
     #0.9;
-    forever #5.0 scan_clk = ~scan_clk;
+    forever begin
+      #5.0;
+      t_scan_edge = $realtime;
+      scan_clk = 1;
+      #5.0;
+      scan_clk = 0;
+    end
   end
+
+  // test mode puts scan_clk on both the core and the bus
+  logic scan_mode;
+  logic bus_clk;
+
+  assign bus_clk = scan_mode ? scan_clk : hclk;
 
   // design
   logic         rst_n;
@@ -124,7 +138,7 @@ module agusan_slrx_tb;
     .scan_clk      (scan_clk),
     .rst_n         (rst_n),
     .hresetn       (hresetn),
-    .test_mode     (1'b0),
+    .test_mode     (scan_mode),
     .scan_en       (1'b0),
     .scan_in       (16'h0),
     .scan_out      (scan_out),
@@ -159,7 +173,7 @@ module agusan_slrx_tb;
 
   task automatic fail(input string text);
     errors++;
-    if (reports < MAX_REPORTS) $display("BENCH FAIL at %0t ns, op %0d: %s", $realtime, op_index, text);
+    if (reports < MAX_REPORTS) $display("BENCH FAIL at %0.3f ns, op %0d: %s", $realtime, op_index, text);
     else if (reports == MAX_REPORTS) $display("BENCH FAIL: further failures not shown");
     reports++;
   endtask
@@ -328,14 +342,24 @@ module agusan_slrx_tb;
     endcase
   endtask
 
+  function automatic real core_edge();
+    return scan_mode ? t_scan_edge : core_slow ? t_slow_edge : t_fast_edge;
+  endfunction
+
+  function automatic string core_clock_name();
+    return scan_mode ? "scan_clk" : core_slow ? "clk_slow" : "clk_fast";
+  endfunction
+
   initial begin
     core_slow = 0;
     cycle = 0;
     forever begin
-      if (core_slow) @(negedge clk_slow);
+      if (scan_mode) @(negedge scan_clk);
+      else if (core_slow) @(negedge clk_slow);
       else @(negedge clk_fast);
       core_sample();
-      if (core_slow) @(posedge clk_slow);
+      if (scan_mode) @(posedge scan_clk);
+      else if (core_slow) @(posedge clk_slow);
       else @(posedge clk_fast);
       cycle++;
       core_commit();
@@ -346,8 +370,14 @@ module agusan_slrx_tb;
 
   // output timing
   always @(llr_valid) begin
-    if (checks_on && $realtime != t_rst_change && $realtime != (core_slow ? t_slow_edge : t_fast_edge))
-      fail($sformatf("llr_valid moved off a %s clock edge", core_slow ? "clk_slow" : "clk_fast"));
+    if (checks_on && $realtime != t_rst_change && $realtime != core_edge())
+      fail($sformatf("llr_valid moved off a %s clock edge", core_clock_name()));
+  end
+
+  // a rate switch that lets REs in before clk_core has moved shows here
+  always @(grid_ready) begin
+    if (checks_on && $realtime != t_rst_change && $realtime != core_edge())
+      fail($sformatf("grid_ready moved off a %s clock edge", core_clock_name()));
   end
 
   always @(negedge rst_n) begin
@@ -355,16 +385,16 @@ module agusan_slrx_tb;
     if (checks_on && (grid_ready !== 1'b0 || llr_valid !== 1'b0)) fail("grid_ready or llr_valid did not fall with rst_n");
   end
 
-  always @(negedge hclk) begin
+  always @(negedge bus_clk) begin
     if (checks_on) begin
       if ($isunknown({ahb_hreadyout, ahb_hresp, ahb_irq})) fail("X on an AHB output");
-      if (scan_out !== 16'h0) fail("scan_out is not zero with test_mode low");
+      if (!scan_mode && scan_out !== 16'h0) fail("scan_out is not zero with test_mode low");
     end
   end
 
   // AHB master
   task automatic hsync();
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(DRIVE_NS);
   endtask
 
@@ -378,7 +408,7 @@ module agusan_slrx_tb;
     ahb_hsize = size;
     waits = 0;
     forever begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       if (ahb_hreadyout === 1'b1) break;
       if (++waits > AHB_WAIT_LIMIT) begin
         fail("HREADYOUT stays low before an address phase");
@@ -392,7 +422,7 @@ module agusan_slrx_tb;
     ahb_hwdata = wdata;
     waits = 0;
     forever begin
-      @(negedge hclk);
+      @(negedge bus_clk);
       if (ahb_hreadyout === 1'b1) break;
       if (++waits > AHB_WAIT_LIMIT) begin
         fail($sformatf("HREADYOUT stays low in the data phase of 0x%03h", addr));
@@ -473,11 +503,11 @@ module agusan_slrx_tb;
         grid_limit = int'(b);
       end
       OP_WAIT_GRID: begin
-        while (grid_count < int'(b)) @(posedge hclk);
+        while (grid_count < int'(b)) @(posedge bus_clk);
         hsync();
       end
       OP_WAIT_BEATS: begin
-        while (beat_ptr < int'(b)) @(posedge hclk);
+        while (beat_ptr < int'(b)) @(posedge bus_clk);
         hsync();
       end
       OP_READY: begin
@@ -486,7 +516,7 @@ module agusan_slrx_tb;
       end
       OP_RST_ON: begin
         request_reset(b[1:0], 0);
-        $display("reset %s asserted at %0t ns: %0d REs taken, %0d beats", b[1:0] == 2'b11 ? "rst_n and hresetn" :
+        $display("reset %s asserted at %0.3f ns: %0d REs taken, %0d beats", b[1:0] == 2'b11 ? "rst_n and hresetn" :
                  b[0] ? "rst_n" : "hresetn", $realtime, grid_count, beat_ptr);
         hsync();
       end
@@ -494,7 +524,7 @@ module agusan_slrx_tb;
         while ($realtime - t_rst_on < real'(c)) #0.1;
         request_reset(b[1:0], 1);
         // the next transfer goes in the first cycle after the two-stage synchronizer
-        @(posedge hclk);
+        @(posedge bus_clk);
         hsync();
       end
       OP_BEAT_JUMP: begin
@@ -502,22 +532,28 @@ module agusan_slrx_tb;
         beat_ptr = int'(b);
       end
       OP_CORE_CLOCK: begin
-        while (grid_count < int'(c) || beat_ptr < int'(d)) @(posedge hclk);
+        while (grid_count < int'(c) || beat_ptr < int'(d)) @(posedge bus_clk);
+        if (a[0]) begin
+          if (grid_count != int'(c))
+            fail($sformatf("%0d REs past the slot boundary were taken before the clock switch", grid_count - int'(c)));
+          else if (grid_limit > grid_count && !grid_valid)
+            fail("the next slot does not wait at grid_ready during the switch");
+        end
         core_slow_next = b[0];
         core_clock_req = 1;
         while (core_clock_req) #0.05;
-        $display("bench clock moved to %s at %0t ns", b[0] ? "clk_slow" : "clk_fast", $realtime);
+        $display("bench clock moved to %s at %0.3f ns", b[0] ? "clk_slow" : "clk_fast", $realtime);
         hsync();
       end
       OP_WAIT_STALL: begin
-        while (stall_run < int'(b) && grid_count < int'(c)) @(posedge hclk);
-        $display("decoder held off until %0t ns: grid %s, %0d REs taken, %0d beats", $realtime,
+        while (stall_run < int'(b) && grid_count < int'(c)) @(posedge bus_clk);
+        $display("decoder held off until %0.3f ns: grid %s, %0d REs taken, %0d beats", $realtime,
                  stall_run >= int'(b) ? "stalled" : "through", grid_count, beat_ptr);
         hsync();
       end
       OP_CHECK_IRQ: begin
-        repeat (4) @(posedge hclk);
-        @(negedge hclk);
+        repeat (4) @(posedge bus_clk);
+        @(negedge bus_clk);
         if (ahb_irq !== b[0]) fail($sformatf("ahb_irq is %b, expected %b", ahb_irq, b[0]));
         hsync();
       end
@@ -527,7 +563,7 @@ module agusan_slrx_tb;
       end
       OP_END: begin
         if (grid_limit != n_grid) fail("the case does not release every RE");
-        while (grid_count < n_grid || beat_ptr < n_beats) @(posedge hclk);
+        while (grid_count < n_grid || beat_ptr < n_beats) @(posedge bus_clk);
         wait_core_cycles(int'(b));
       end
       default: fail($sformatf("unknown opcode 0x%02h", code));
@@ -546,7 +582,7 @@ module agusan_slrx_tb;
       $display("FIGURE span_cycles %0d", span_cycles);
     end
     $display("FIGURE lanes %0d", N_LANES);
-    $display("run %s: %0d REs, %0d beats, %0d spans timed, %0d core cycles, %0t ns", test, grid_count, beat_ptr,
+    $display("run %s: %0d REs, %0d beats, %0d spans timed, %0d core cycles, %0.3f ns", test, grid_count, beat_ptr,
              latency_spans, cycle, $realtime);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", errors);
@@ -571,6 +607,7 @@ module agusan_slrx_tb;
     rst_req_level = 0;
     core_slow_next = 0;
     core_clock_req = 0;
+    scan_mode = 0;
     grid_index = 0;
     grid_limit = 0;
     grid_count = 0;
@@ -620,6 +657,7 @@ module agusan_slrx_tb;
       $finish(0);
     end
     run_flags = header[119:96];
+    scan_mode = run_flags[2];
     n_grid = int'(header[95:64]);
     n_beats = int'(header[63:32]);
     watchdog_ns = longint'(header[31:0]) * 1000;
@@ -646,7 +684,7 @@ module agusan_slrx_tb;
     checks_on = 1;
     #100;
     request_reset(2'b11, 1);
-    @(posedge hclk);
+    @(posedge bus_clk);
     hsync();
 
     for (op_index = 1; op_index < OPS_DEPTH; op_index++) begin

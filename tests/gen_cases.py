@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Write the testbench cases of Agusan-SLRX into tests/cases.
 
-Usage: python3 tests/gen_cases.py [RUN ...]
+Usage: python3 tests/gen_cases.py [--out DIR] [--hazard] [RUN ...]
+
+--hazard also writes the H store reuse case, which is not in the bench runs.
 """
 
 import copy
@@ -46,6 +48,7 @@ RST_CORE, RST_BUS = 1, 2
 
 FLAG_LATENCY = 1
 FLAG_SPAN = 2
+FLAG_SCAN = 4
 
 BEAT_SPAN_FIRST = 1
 BEAT_MEASURE_FIRST = 2
@@ -69,6 +72,7 @@ IDLE_MARGIN = 40
 
 FAST_NS = 0.95238
 SLOW_NS = 2.0345
+SCAN_NS = 10.0
 
 
 def mask_of(symbols):
@@ -76,10 +80,11 @@ def mask_of(symbols):
 
 
 class Run:
-    def __init__(self, name, seed, ready_high=True):
+    def __init__(self, name, seed, ready_high=True, hazard_ok=False, scan=False):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.flags = FLAG_LATENCY if ready_high else 0
+        self.flags = (FLAG_LATENCY if ready_high else 0) | (FLAG_SCAN if scan else 0)
+        self.scan = scan
         self.ops = []
         self.grid = []
         self.beats = []
@@ -92,6 +97,7 @@ class Run:
         self.slot_ends = []
         self.beat_ends = []
         self.stall = not ready_high
+        self.hazard_ok = hazard_ok
         self.drain_end = 0
 
     # ops
@@ -156,7 +162,8 @@ class Run:
         self.wait_ns(60)
         self.committed = copy.deepcopy(cfg)
 
-    def config(self, n_rb, dmrs, sym_last, mod, snr, delay_class=1, table=0, iir_shift=1, llr_shift=None):
+    def config(self, n_rb, dmrs, sym_last, mod, snr, delay_class=1, table=0, iir_shift=1, llr_shift=None,
+               boost=0):
         cfg = m.Config(n_rb=n_rb, sym_last=sym_last, mod=mod, delay_class=delay_class, table=table,
                        dmrs_mask=mask_of(dmrs), iir_shift=iir_shift, qam_scale=st.qam_scale(mod),
                        llr_shift=0, cinit=[int(self.rng.integers(0, 1 << 31)) for _ in range(4)],
@@ -164,6 +171,7 @@ class Run:
         assert not cfg.violations(), cfg.violations()
         cfg.snr = snr
         cfg.llr_fixed = llr_shift
+        cfg.boost = boost
         return cfg
 
     def tables(self, cfgs):
@@ -188,7 +196,8 @@ class Run:
         trial = copy.deepcopy(self.core)
         cfg.llr_shift = 0
         median = max(float(np.median(trial.slot(cfg, grid).gains)), 0.5)
-        cfg.llr_shift = int(min(31, max(0, round(math.log2(st.TARGET_GAIN[cfg.mod] / median)))))
+        shift = round(math.log2(st.TARGET_GAIN[cfg.mod] / median)) + cfg.boost
+        cfg.llr_shift = int(min(31, max(0, shift)))
 
     def preview(self, cfg, innovation=0.05, delay_spread=0.004, reset=False):
         """Result of the next slot without consuming anything."""
@@ -201,7 +210,7 @@ class Run:
         return trial.slot(cfg, grid)
 
     def slot(self, cfg, innovation=0.05, delay_spread=0.004, gaps=None, measure_span=None, commit=True,
-             release=True):
+             release=True, clipped=False):
         """Queue one slot: commit a new set if asked, then the REs, then the expected beats."""
         if commit:
             grid, bits = self._grid(cfg, innovation, delay_spread)
@@ -216,11 +225,11 @@ class Run:
         self._queue(used, grid, result, gaps, measure_span)
         if release:
             self.op(OP_GRID_UNTIL, 0, len(self.grid), ns=len(self.grid_slot) * self.period())
-        self._check(used, result, bits)
+        self._check(used, result, bits, clipped)
         return result
 
     def period(self):
-        return SLOW_NS if self.slow else FAST_NS
+        return SCAN_NS if self.scan else SLOW_NS if self.slow else FAST_NS
 
     def _queue(self, cfg, grid, result, gaps, measure_span):
         dmrs = cfg.dmrs_symbols()
@@ -264,7 +273,7 @@ class Run:
             self.map.append("%6d slot %d symbol %d beats %d" % (index, len(self.slot_ends) - 1, sym, n))
             index += n
         self.beat_ends.append(len(self.beats))
-        if self.stall and self.core.hazards:
+        if self.stall and self.core.hazards and not self.hazard_ok:
             raise AssertionError("%s: H store reuse under a decoder stall %s" % (self.name, self.core.hazards))
 
     def _time_spans(self, cfg, result, start, sym_start):
@@ -290,7 +299,7 @@ class Run:
             begin = max(close + LATENCY_BUDGET, self.drain_end)
             self.drain_end = begin + k * len(span.symbols) // LANES
 
-    def _check(self, cfg, result, bits):
+    def _check(self, cfg, result, bits, clipped=False):
         llrs = np.concatenate([np.array(v) for v in result.llrs.values()])
         errors = total = 0
         for sym, values in result.llrs.items():
@@ -304,28 +313,29 @@ class Run:
                           "saturated %.2f zero %.3f" % (len(self.slot_ends) - 1, m.MOD_NAME[cfg.mod], cfg.n_rb,
                                                         cfg.dmrs_symbols(), cfg.sym_last, cfg.llr_shift,
                                                         classes, errors / total, saturated, zero))
-        assert saturated < 0.9 and zero < 0.3, self.notes[-1]
+        assert clipped or (saturated < 0.9 and zero < 0.3), self.notes[-1]
 
     # file output
 
-    def write_files(self):
-        os.makedirs(CASES, exist_ok=True)
-        watchdog_us = int(2 * (self.ns + 3 * len(self.grid) * SLOW_NS + 3 * len(self.beats) * SLOW_NS) / 1000) + 20
+    def write_files(self, folder=CASES):
+        os.makedirs(folder, exist_ok=True)
+        slowest = SCAN_NS if self.scan else SLOW_NS
+        watchdog_us = int(2 * (self.ns + 3 * len(self.grid) * slowest + 3 * len(self.beats) * slowest) / 1000) + 20
         ops = [(OP_HEADER, self.flags, len(self.grid), len(self.beats), watchdog_us)] + self.ops
-        with open(os.path.join(CASES, self.name + ".ops.hex"), "w") as f:
+        with open(os.path.join(folder, self.name + ".ops.hex"), "w") as f:
             f.write(BANNER + "\n")
             for code, a, b, c, d in ops:
                 f.write("%02x%06x%08x%08x%08x\n" % (code, a, b, c, d))
-        with open(os.path.join(CASES, self.name + ".grid.hex"), "w") as f:
+        with open(os.path.join(folder, self.name + ".grid.hex"), "w") as f:
             f.write(BANNER + "\n")
             for word in self.grid:
                 f.write("%020x\n" % word)
-        with open(os.path.join(CASES, self.name + ".beats.hex"), "w") as f:
+        with open(os.path.join(folder, self.name + ".beats.hex"), "w") as f:
             f.write(BANNER + "\n")
             for beat in self.beats:
                 word = beat.data() | beat.count << 192 | int(beat.last) << 198 | beat.flags << 200
                 f.write("%052x\n" % word)
-        with open(os.path.join(CASES, self.name + ".map"), "w") as f:
+        with open(os.path.join(folder, self.name + ".map"), "w") as f:
             f.write(BANNER + "\n")
             f.write("\n".join(self.notes + self.map) + "\n")
         return len(self.ops), len(self.grid), len(self.beats), watchdog_us
@@ -347,9 +357,10 @@ def switch_rate(run, slow, mid_grid, end_grid, end_beats):
     run.queue_switch = (slow, end_grid, end_beats)
 
 
-def finish_switch(run):
+def finish_switch(run, exact=False):
+    """Follow the switch; exact means the next slot must still wait at grid_ready when the slot drains."""
     slow, end_grid, end_beats = run.queue_switch
-    run.op(OP_CORE_CLOCK, 0, int(slow), end_grid, end_beats)
+    run.op(OP_CORE_CLOCK, int(exact), int(slow), end_grid, end_beats)
     run.poll(m.REG_STATUS, m.ST_RATE_DONE | (m.ST_RATE_SLOW if slow else 0),
              m.ST_RATE_DONE | m.ST_RATE_SLOW | m.ST_RATE_BUSY)
     run.read(m.REG_RATE, int(slow))
@@ -405,6 +416,32 @@ def run_stall_llr():
     run.op(OP_READY, 0, READY_LOW)
     run.op(OP_WAIT_STALL, 0, 300, run.slot_ends[-1])
     run.op(OP_READY, 0, READY_RANDOM, 30)
+
+    # decoder held off while span 1 of a 4-DMRS slot drains, until the grid backs up in the
+    # extrapolation span, whose weight set is still held by span 1
+    d = run.config(10, [1, 4, 7, 10], 12, 1, 20, delay_class=1, table=3, iir_shift=0)
+    run.op(OP_WAIT_BEATS, 0, run.beat_ends[-1])
+    run.op(OP_READY, 0, READY_HIGH)
+    run.tables([d])
+    moves = [{2: 0.4, 3: 0.4, 4: 0.4, 5: 0.05, 6: 0.05, 7: 0.05, 8: 0.4, 9: 0.4, 10: 0.4},
+             {5: 0.3, 6: 0.3, 7: 0.3}, {2: 0.25, 3: 0.25, 4: 0.25, 8: 0.12, 9: 0.12, 10: 0.12},
+             {4: 0.35, 10: 0.35}, {3: 0.3, 4: 0.3, 9: 0.3, 10: 0.3}]
+    for move in moves:
+        classes = [s.cls for s in run.preview(d, innovation=move).spans if not s.extrap]
+        if all(x != y for x, y in zip(classes, classes[1:])):
+            break
+    result = run.slot(d, innovation=move)
+    classes = [s.cls for s in result.spans if not s.extrap]
+    assert all(x != y for x, y in zip(classes, classes[1:])), classes
+    first = run.beat_ends[-2]
+    for sym, n in result.beat_symbols:
+        if sym == 5:
+            break
+        first += n
+    run.op(OP_WAIT_BEATS, 0, first)
+    run.op(OP_READY, 0, READY_LOW)
+    run.op(OP_WAIT_STALL, 0, 300, run.slot_ends[-1])
+    run.op(OP_READY, 0, READY_HIGH)
     end(run)
     return run
 
@@ -428,12 +465,15 @@ def run_mods():
     a = run.config(10, [1, 6, 11], 13, 0, 10, delay_class=2, table=0)
     b = run.config(24, [1, 6, 11], 13, 1, 18, delay_class=2, table=0)
     c = run.config(51, [1, 4, 7, 10], 13, 2, 24, delay_class=3, table=1, iir_shift=4)
+    loud = run.config(10, [1, 4, 7, 10], 13, 3, 30, delay_class=2, table=2, boost=10)
     run.load_taps(2)
     run.load_taps(3)
-    run.tables([b, c])
+    run.tables([b, c, loud])
     run.slot(a, innovation=0.05, delay_spread=0.008)
     run.slot(b, innovation=0.1, delay_spread=0.008)
     run.slot(c, innovation=0.2, delay_spread=0.012)
+    # a gain far above its target drives u into both limits of sat14
+    run.slot(loud, innovation=0.05, delay_spread=0.008, clipped=True)
     end(run)
     return run
 
@@ -446,14 +486,16 @@ def run_patterns():
     c = run.config(30, [2, 7], 7, 0, 8, delay_class=4, table=2, iir_shift=5)
     d = run.config(11, [0, 3, 7], 10, 2, 24, delay_class=4, table=3, iir_shift=1)
     e = run.config(106, [0, 5], 9, 3, 30, delay_class=0, table=4, iir_shift=2)
+    f = run.config(12, [4, 8, 12], 13, 1, 18, delay_class=4, table=5, iir_shift=3)
     run.load_taps(0)
     run.load_taps(4)
-    run.tables([a, b, c, d, e])
+    run.tables([a, b, c, d, e, f])
     run.slot(a, innovation=0.03, delay_spread=0.002)
     run.slot(b, innovation=0.2, delay_spread=0.002)
     run.slot(c, innovation=0.1, delay_spread=0.02)
     run.slot(d, innovation=0.25, delay_spread=0.02)
     run.slot(e, innovation=0.02, delay_spread=0.002)
+    run.slot(f, innovation=0.1, delay_spread=0.02)
     end(run)
     return run
 
@@ -488,6 +530,48 @@ def run_rate():
         run.op(OP_GRID_UNTIL, 0, len(run.grid))
         run.irq(0)
         finish_switch(run)
+
+    # four DMRS symbols
+    open_end = run.config(10, [1, 4, 7, 10], 13, 1, 18, delay_class=1, table=1, iir_shift=2)
+    run.tables([open_end])
+    run.write(m.REG_IRQ_EN, 0)
+    run.slot(open_end, innovation=0.05)
+
+    # request while the slot drains, before the next one is offered
+    run.op(OP_WAIT_GRID, 0, run.slot_ends[-1])
+    switch_rate(run, True, run.slot_ends[-1], run.slot_ends[-1], run.beat_ends[-1])
+    run.wait_ns(20)
+    run.slot(open_end, innovation=0.08, commit=False)
+    finish_switch(run, exact=True)
+
+    end(run)
+    return run
+
+
+def run_rate_open():
+    run = Run("rate_open", 1414)
+    power_on(run)
+    open_end = run.config(10, [1, 4, 7, 10], 13, 1, 18, delay_class=1, table=1, iir_shift=2)
+    dmrs_end = copy.deepcopy(open_end)
+    dmrs_end.sym_last = 10
+    run.load_taps(1)
+    run.tables([open_end])
+    run.slot(open_end, innovation=0.05)
+    run.slot(open_end, innovation=0.08, commit=False)
+
+    # request in the cycles that the next slot opens, so that slot goes first
+    run.op(OP_WAIT_GRID, 0, run.slot_ends[-1])
+    run.slot(open_end, innovation=0.1, commit=False)
+    switch_rate(run, True, run.slot_ends[-2], run.slot_ends[-1], run.beat_ends[-1])
+    run.commit(dmrs_end)
+    run.slot(dmrs_end, innovation=0.06, commit=False)
+    finish_switch(run, exact=True)
+
+    # request during data symbol 2 of a slot that ends on a DMRS symbol
+    k = dmrs_end.k
+    switch_rate(run, False, run.slot_ends[-1] - 9 * k + k // 2, run.slot_ends[-1], run.beat_ends[-1])
+    run.slot(dmrs_end, innovation=0.12, commit=False)
+    finish_switch(run, exact=True)
     end(run)
     return run
 
@@ -569,6 +653,29 @@ def run_ahb():
     run.load_taps(5)
     run.read(m.REG_STATUS, 0, m.ST_CFG_PENDING)
     run.slot(b, innovation=0.1, delay_spread=0.03)
+
+    # two c_init values and a commit while slot b runs; the set is frozen until the next slot takes it
+    run.op(OP_WAIT_GRID, 0, run.slot_ends[-1] - len(run.grid_slot) // 2)
+    fresh = copy.deepcopy(b)
+    fresh.cinit[1] = int(run.rng.integers(0, 1 << 31))
+    fresh.cinit[2] = int(run.rng.integers(0, 1 << 31))
+    run.write(m.REG_CINIT0 + 4, fresh.cinit[1])
+    run.write(m.REG_CINIT0 + 8, fresh.cinit[2])
+    run.write(m.REG_COMMIT, 1)
+    run.write(m.REG_CINIT0 + 12, fresh.cinit[3] ^ 0x5A5A5A5, resp=RESP_ERROR)
+    run.write(m.REG_CFG_LLR, 0, resp=RESP_ERROR)
+    run.write(m.REG_CFG_FRAME, 0, resp=RESP_ERROR)
+    run.write(m.REG_COMMIT, 1, resp=RESP_ERROR)
+    run.read(m.REG_STATUS, m.ST_CFG_PENDING, m.ST_CFG_PENDING | m.ST_CFG_ERR)
+    run.read(m.REG_CINIT0 + 4, fresh.cinit[1])
+    run.read(m.REG_CINIT0 + 12, fresh.cinit[3])
+    run.read(m.REG_CFG_LLR, (fresh.qam_scale & 0xFFFF) | (fresh.llr_shift & 0x1F) << 16)
+    run.committed = copy.deepcopy(fresh)
+    run.slot(fresh, innovation=0.1, delay_spread=0.03, commit=False)
+    run.poll(m.REG_STATUS, m.ST_CFG_TAKEN, m.ST_CFG_TAKEN | m.ST_CFG_PENDING)
+    run.write(m.REG_STATUS, m.ST_CFG_TAKEN)
+
+    config_rules(run)
     end(run)
     return run
 
@@ -607,6 +714,21 @@ def run_reset_core():
     run.committed = copy.deepcopy(cfg)
     run.slot(cfg, innovation=0.05, commit=False)
     run.slot(cfg, innovation=0.1, commit=False)
+
+    # rst_n alone during symbol 8 of a 4-DMRS slot while the FFT carries on to the next slot
+    late = run.config(10, [1, 4, 7, 10], 10, 1, 18, delay_class=1, table=1)
+    run.tables([late])
+    run.slot(late, innovation=0.05)
+    k = late.k
+    run.op(OP_WAIT_GRID, 0, run.slot_ends[-1] - 3 * k + k // 2)
+    run.op(OP_RST_ON, 0, RST_CORE)
+    run.op(OP_BEAT_JUMP, 0, run.beat_ends[-1])
+    run.op(OP_RST_OFF, 0, RST_CORE, 100)
+    run.core.reset()
+    run.poll(m.REG_STATUS, 0, m.ST_CORE_RESET)
+    run.read(m.REG_STATUS, 0, m.ST_CFG_PENDING)
+    run.slot(copy.deepcopy(late), innovation=0.05)
+    run.poll(m.REG_STATUS, m.ST_CFG_TAKEN, m.ST_CFG_TAKEN | m.ST_CFG_PENDING)
     end(run)
     return run
 
@@ -679,12 +801,10 @@ def run_reset_both():
     return run
 
 
-def run_config():
-    run = Run("config", 1111)
-    power_on(run)
-    good = run.config(10, [1, 6, 11], 13, 1, 18, delay_class=1, table=0)
-    edge = run.config(10, [0, 5], 9, 2, 24, delay_class=1, table=1)
-    run.load_taps(1)
+def config_rules(run):
+    """Every rule of the supported time patterns refused, then the limits accepted; taps of class 1 loaded."""
+    good = run.config(10, [1, 6, 11], 13, 1, 18, delay_class=1, table=2)
+    edge = run.config(10, [0, 5], 9, 2, 24, delay_class=1, table=3)
     run.tables([good, edge])
     run.slot(good, innovation=0.05)
     run.poll(m.REG_STATUS, 0, m.ST_CFG_PENDING)
@@ -722,7 +842,37 @@ def run_config():
     run.commit(edge)
     run.slot(edge, innovation=0.05, commit=False)
     run.read(m.REG_STATUS, 0, m.ST_CFG_ERR)
+
+
+def run_scan():
+    run = Run("scan", 1212, scan=True)
+    power_on(run)
+    cfg = run.config(10, [2, 7], 9, 1, 18, delay_class=1, table=0)
+    run.load_taps(1)
+    run.tables([cfg])
+    run.slot(cfg, innovation=0.05)
+    run.poll(m.REG_STATUS, m.ST_CFG_TAKEN, 0xFF)
     end(run)
+    return run
+
+
+def run_hstore_reuse():
+    run = Run("hstore_reuse", 1313, ready_high=False, hazard_ok=True)
+    power_on(run)
+    wide = run.config(106, [1, 3, 5, 7], 11, 1, 20, delay_class=1, table=0)
+    narrow = run.config(10, [1, 3, 5, 7], 11, 1, 20, delay_class=1, table=0)
+    run.load_taps(1)
+    run.tables([wide])
+
+    # the wide slot backs up the grid behind its own extrapolation span
+    run.op(OP_READY, 0, READY_LOW)
+    run.slot(wide, innovation=0.05)
+    run.slot(narrow, innovation=0.05)
+    run.slot(narrow, innovation=0.05, commit=False)
+    run.op(OP_WAIT_STALL, 0, 300, len(run.grid))
+    run.op(OP_READY, 0, READY_HIGH)
+    end(run)
+    run.notes.append("H store reuse: %s" % run.core.hazards)
     return run
 
 
@@ -737,15 +887,30 @@ RUNS = {
     "reset_core": run_reset_core,
     "reset_bus": run_reset_bus,
     "reset_both": run_reset_both,
-    "config": run_config,
+    "rate_open": run_rate_open,
+    "scan": run_scan,
 }
 
 
-def main(names):
-    for name in names or RUNS:
-        run = RUNS[name]()
-        ops, grid, beats, watchdog = run.write_files()
-        print("%-11s ops %5d  REs %6d  beats %6d  watchdog %d us" % (name, ops, grid, beats, watchdog))
+HAZARD_RUNS = {
+    "hstore_reuse": run_hstore_reuse,
+}
+
+
+def main(args):
+    folder = CASES
+    if "--out" in args:
+        at = args.index("--out")
+        folder = args[at + 1]
+        args = args[:at] + args[at + 2:]
+    known = dict(RUNS)
+    if "--hazard" in args:
+        args = [a for a in args if a != "--hazard"]
+        known.update(HAZARD_RUNS)
+    for name in args or known:
+        run = known[name]()
+        ops, grid, beats, watchdog = run.write_files(folder)
+        print("%-12s ops %5d  REs %6d  beats %6d  watchdog %d us" % (name, ops, grid, beats, watchdog))
         for note in run.notes:
             print("    " + note)
 
