@@ -3,8 +3,9 @@ Agusan-SLRX design review
 
 The plan was reviewed before design work against the requirements alone.
 Each finding was worked through with numbers, and the plan was changed for
-it. Findings R1 to R13 come from the first review, and S1 to S5 from a
-second reading of the plan. The last column names the test or run that
+it. Findings R1 to R13 come from the first review, S1 to S5 from a second
+reading of the plan, and H1 from the reference model's store bookkeeping
+during verification. The last column names the test or run that
 covers each one. Runs are those of the top-level testbench
 (``+test=NAME``) unless another script is named.
 
@@ -25,7 +26,7 @@ covers each one. Runs are those of the top-level testbench
      - One project model for all three macros (plain write, read data
        unknown after a cycle with ce_in low), used in every simulation and
        as the macros' sign-off model.
-     - workload (second slot bit-exact); the macro model's own test
+     - workload (second slot bit-exact)
    * - R2
      - serious
      - At 106 RBs the last smoother outputs all need the last despread
@@ -40,15 +41,14 @@ covers each one. Runs are those of the top-level testbench
      - One lane at QPSK needs 8 REs for a full beat, so the first beat
        leaves 37 to 38 cycles after the DMRS symbol.
      - A span's first beat carries only its first two REs.
-     - modulations (QPSK latency); one-lane run outside the signed-off
-       build
+     - mods (QPSK latency); the signed-off build has one lane
    * - R4
      - serious
      - DMRS at 1, 6, 11: the next slot's first DMRS symbol is written into
        the group that the tracker reads for a cross-slot correlation.
      - The H store is addressed by a DMRS counter modulo 4 across slots,
        and the first DMRS symbol of a slot is not correlated.
-     - patterns (two 3-DMRS slots, then a 4-DMRS slot); the H store's
+     - mods (two 1, 6, 11 slots, then 1, 4, 7, 10); the H store's
        one-access-per-macro assertion
    * - R5
      - serious
@@ -57,14 +57,14 @@ covers each one. Runs are those of the top-level testbench
        interpolated.
      - Two weight sets per lane, selected by a span bit that travels with
        every pair.
-     - stalls (llr_ready low across a following span, classes differ)
+     - stall_llr
    * - R6
      - serious
      - hresetn alone in SLOW resets the rate register and moves clk_core
        to 1,050 MHz in mid-symbol.
      - The rate register resets only with both resets asserted, and the
        datapath uses a configuration copy taken at slot start.
-     - resets (hresetn alone in SLOW mid-span, LLRs bit-exact)
+     - reset_bus (hresetn alone in SLOW mid-span, LLRs bit-exact)
    * - R7
      - serious
      - rst_n alone stops clk_core, so synchronously reset flops never
@@ -72,8 +72,8 @@ covers each one. Runs are those of the top-level testbench
      - clk_core keeps running; grid_ready and llr_valid are gated by the
        asynchronously asserted core reset; AHB stores answer ERROR during
        the core reset.
-     - resets (rst_n alone mid-span, handshakes checked every cycle,
-       transfer in the first cycle after release)
+     - reset_core (rst_n alone mid-span, handshakes checked every
+       cycle, transfer in the first cycle after release)
    * - R8
      - serious
      - After rst_n the first DMRS symbol is correlated against an H-store
@@ -110,13 +110,13 @@ covers each one. Runs are those of the top-level testbench
      - A weight or tap word comes from several 32-bit writes, so a
        datapath read between them sees a torn word.
      - A holding register collects the word and writes it in one cycle.
-     - ahb (weights loaded while a span drains, bit-exact)
+     - ahb (table 1 and taps loaded while table 0's slot drains)
    * - R13
      - minor
      - The sequencer waited for idle before holding grid_ready, leaving
        cycles in which REs still entered.
      - Hold first, then wait for idle in clk_core, then switch.
-     - modeswitch (grid_valid high across the request)
+     - rate and rate_open (grid_valid high across the request)
    * - S1
      - serious
      - A rate request that meets an open slot: part of a DMRS symbol is
@@ -124,7 +124,8 @@ covers each one. Runs are those of the top-level testbench
        idles and the sequencer waits for ever.
      - The hold applies in clk_core only at a slot boundary, so the open
        slot is received and drained first.
-     - modeswitch (request in mid-slot)
+     - rate_open (request as a slot opens and during data symbol 2),
+       rate (request while a slot drains)
    * - S2
      - serious
      - Mask 1, 4, 7, 10 under back-pressure: a set counted free while no
@@ -132,14 +133,16 @@ covers each one. Runs are those of the top-level testbench
        weights of the next span.
      - A set is in use from its write until the last pair of its span has
        passed interpolation; the tracker waits for it.
-     - stalls (llr_ready low across a whole following span)
+     - stall_llr (llr_ready low from symbol 5 until the grid backs up;
+       classes 4, 0, 7)
    * - S3
      - serious
      - rst_n alone in mid-slot: the rest of the slot has no opening
        estimate, so the span either never drains or uses a stale one.
      - After rst_n the core drops REs until a committed configuration is
        taken at a slot start, and sends no LLRs for the dropped part.
-     - resets (rst_n alone mid-slot, then the next slot bit-exact)
+     - reset_core (rst_n alone in symbol 8, commit again, next slot
+       bit-exact)
    * - S4
      - serious
      - Software rewrites the c_init registers while a slot runs, and the
@@ -148,7 +151,8 @@ covers each one. Runs are those of the top-level testbench
      - COMMIT freezes the whole set in hclk until clk_core has taken it
        by handshake at a slot start; configuration writes while pending
        get ERROR.
-     - ahb (commit during a slot, writes while pending)
+     - ahb (two CINIT writes and a commit in mid-slot; later writes and
+       a second commit get ERROR)
    * - S5
      - serious
      - Both resets asserted in SLOW set the fast enable at once and
@@ -156,5 +160,15 @@ covers each one. Runs are those of the top-level testbench
      - Only the rate register resets; the mux flops have no reset and
        hand over through the interlock. The reset length covers the
        handover.
-     - clock mux test with both resets in SLOW; mode-switch netlist
-       simulation with a pulse monitor
+     - tests/units (clock and rate benches: phase monitor at 476 ps,
+       both resets in SLOW); reset_both; mode-switch netlist simulation
+   * - H1
+     - serious
+     - A 106-RB slot, then 10-RB slots, with the decoder stalled: the
+       short symbols complete behind the per-word write interlock, so a
+       later DMRS symbol overwrites an H-store location that a queued span
+       still reads (first bad beat 1594), and the tracker's fetch queue
+       overflows.
+     - A DMRS symbol waits at its first RE while a queued or draining span
+       reads the location it would write.
+     - stall_llr (the same slot sequence)
