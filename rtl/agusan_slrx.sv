@@ -173,6 +173,8 @@ module agusan_slrx
   logic        gb_idle;
   logic        pack_idle;
   logic        core_idle;
+  logic [3:0]  dop_h_busy;
+  logic [3:0]  gb_h_busy;
 
   logic        [N_LANES-1:0] hs_rd_en;
   store_addr_t [N_LANES-1:0] hs_rd_addr0;
@@ -215,6 +217,7 @@ module agusan_slrx
     .gb_wr_sym_last (gb_wr_sym_last),
     .gb_wr_data     (gb_wr_data),
     .gb_wr_ready    (gb_wr_ready),
+    .h_busy         (dop_h_busy | gb_h_busy),
     .frame_err      (frame_err)
   );
 
@@ -258,7 +261,8 @@ module agusan_slrx
     .span_valid  (span_valid),
     .span        (span),
     .span_ready  (span_ready),
-    .idle        (dop_idle)
+    .idle        (dop_idle),
+    .h_busy      (dop_h_busy)
   );
 
   hstore u_hstore (
@@ -301,7 +305,8 @@ module agusan_slrx
     .advance      (advance),
     .pair_valid   (pair_valid),
     .pair         (pair),
-    .idle         (gb_idle)
+    .idle         (gb_idle),
+    .h_busy       (gb_h_busy)
   );
 
   weights u_weights (

@@ -22,7 +22,8 @@ module doppler
   output logic             span_valid,
   output span_t            span,
   input  logic             span_ready,
-  output logic             idle
+  output logic             idle,
+  output logic [3:0]       h_busy
 );
 
   logic sym_first;
@@ -126,7 +127,8 @@ module doppler
     .span_valid  (span_valid),
     .span        (span),
     .span_ready  (span_ready),
-    .busy        (fetch_busy)
+    .busy        (fetch_busy),
+    .h_busy      (h_busy)
   );
 
   assign idle = ~corr_busy & ~fetch_busy;

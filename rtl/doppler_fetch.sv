@@ -27,7 +27,8 @@ module doppler_fetch
   output logic             span_valid,
   output span_t            span,
   input  logic             span_ready,
-  output logic             busy
+  output logic             busy,
+  output logic [3:0]       h_busy
 );
 
   typedef struct packed {
@@ -91,12 +92,27 @@ module doppler_fetch
   assign span_valid = desc_count != '0;
   assign span = desc[0];
 
+  // H store locations named by descriptors that the grid buffer has not taken yet. Both descriptors
+  // come from one closing symbol, so the head names the words of both.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      h_busy <= '0;
+    else if (span_valid)
+      h_busy <= 4'(1 << desc[0].h0) | 4'(1 << desc[0].h1);
+    else
+      h_busy <= '0;
+  end
+
   // fetches wait for a free set, in span order
+  // Three can wait. A DMRS symbol enters only once the last span that reads the H store location
+  // of the DMRS symbol four before it has been read out. By then that span's weights are written
+  // and the lane has passed the span before it, so that set is free. At most four spans close
+  // after it, up to and including those of the entering symbol, and the first of them can fetch.
   fetch_t       incoming;
   logic         incoming_valid;
   fetch_t       second;
   logic         second_valid;
-  fetch_t [1:0] queue;
+  fetch_t [2:0] queue;
   logic [1:0]   queue_count;
   fetch_t       head;
   logic         head_valid;
@@ -142,15 +158,17 @@ module doppler_fetch
       queue_count <= queue_count + 2'(push) - 2'(pop);
   end
 
+  logic [1:0] push_at;
+
+  assign push_at = queue_count - 2'(pop);
+
   always_ff @(posedge clk) begin
-    if (pop)
+    if (pop) begin
       queue[0] <= queue[1];
-    if (push) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && pop))
-        queue[0] <= incoming;
-      else
-        queue[1] <= incoming;
+      queue[1] <= queue[2];
     end
+    if (push)
+      queue[push_at] <= incoming;
   end
 
   always_ff @(posedge clk) begin
@@ -201,8 +219,8 @@ module doppler_fetch
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && !pop && queue_count == 2'd2))
-        else $error("doppler_fetch: more than two fetches pending");
+      assert (!(push && !pop && queue_count == 2'd3))
+        else $error("doppler_fetch: more than three fetches pending");
       assert (!(correlated && desc_count > 2'(desc_take)))
         else $error("doppler_fetch: descriptor overflow");
       assert (!(set_free[0] && !set_busy[0]) && !(set_free[1] && !set_busy[1]))

@@ -26,6 +26,7 @@ module grid_in
   output logic         gb_wr_sym_last,
   output logic [127:0] gb_wr_data,
   input  logic         gb_wr_ready,
+  input  logic [3:0]   h_busy,
   output logic         frame_err
 );
 
@@ -66,6 +67,9 @@ module grid_in
   state_t   state_next;
   logic     boundary;
   logic     held;
+  logic     h_wait;
+  logic     dmrs_next;
+  logic     h_held;
   logic     ready_q;
   logic     head_valid;
   logic     pop;
@@ -73,6 +77,7 @@ module grid_in
 
   assign boundary = state == SKIP || state == IDLE;
   assign held = boundary & hold_seen;
+  assign h_held = dmrs_next & h_wait;
 
   grid_skid #(
     .WIDTH ($bits(port_re_t))
@@ -133,6 +138,7 @@ module grid_in
   logic [3:0]  last_dmrs;
   logic [10:0] k_max;
   logic [10:0] k;
+  logic        k_end;
   logic [3:0]  sym;
   logic        sym_dmrs;
   logic [1:0]  dmrs_index;
@@ -150,7 +156,6 @@ module grid_in
   logic        go;
   logic        toggle;
   logic [3:0]  expect_first;
-  logic        k_end;
   logic        cur_dmrs;
   logic        cur_end;
   logic        cur_slot_end;
@@ -158,11 +163,11 @@ module grid_in
   logic        gb_full;
   logic        stall;
   logic [63:0] cur_data;
+  logic [15:0] mask;
 
   assign take = pending & commit_seen & ~commit_ack;
-  assign adopt = boundary & ~held & head_valid & head.first & take;
+  assign adopt = boundary & ~held & ~h_held & head_valid & head.first & take;
   assign expect_first = take ? next_first : first_sym;
-  assign k_end = k == k_max;
   assign cur_dmrs = start | sym_dmrs;
   assign cur_end = ~start & k_end;
   assign cur_slot_end = cur_end & sym == cfg.sym_last;
@@ -170,6 +175,7 @@ module grid_in
   assign gb_full = gb_wr_valid & ~(gb_wr_ready & phase_odd);
   assign stall = ~cur_dmrs & k[0] & gb_full;
   assign cur_data = state == PAD ? 64'd0 : head.data;
+  assign mask = {2'b00, cfg.dmrs_mask};
 
   always_comb begin
     state_next = state;
@@ -181,7 +187,7 @@ module grid_in
     case (state)
       SKIP,
       IDLE: begin
-        if (!held && head_valid) begin
+        if (!held && !h_held && head_valid) begin
           pop = 1'b1;
           if (!head.first) begin
             if (state == IDLE) begin
@@ -208,7 +214,7 @@ module grid_in
             toggle = 1'b1;
             pop = ~head.first;
             state_next = PAD;
-          end else if (!stall) begin
+          end else if (!stall && !h_held) begin
             go = 1'b1;
             pop = 1'b1;
           end
@@ -218,7 +224,7 @@ module grid_in
       // a broken slot is completed with zero REs, so every symbol that went out is closed and drained
       PAD: begin
         pop = head_valid & ~head.first;
-        go = ~stall;
+        go = ~stall & ~h_held;
       end
 
       default: ;
@@ -263,6 +269,7 @@ module grid_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       k <= '0;
+      k_end <= 1'b0;
       sym <= '0;
       sym_dmrs <= 1'b0;
       dmrs_index <= '0;
@@ -280,11 +287,13 @@ module grid_in
 
       if (!cur_end) begin
         k <= k + 11'd1;
+        k_end <= ~start & k + 11'd1 == k_max;
       end else begin
         k <= '0;
+        k_end <= 1'b0;
         if (!cur_slot_end) begin
           sym <= sym + 4'd1;
-          sym_dmrs <= cfg.dmrs_mask[sym + 4'd1];
+          sym_dmrs <= mask[sym + 4'd1];
         end
       end
 
@@ -318,6 +327,25 @@ module grid_in
     end
   end
 
+  // H store wait
+  // A DMRS symbol is held at its first RE while a queued or draining span still reads the H store
+  // location that it would write. A location is marked busy at least two DMRS symbols before any
+  // symbol can write it, so the extra register only delays the release by a cycle.
+  logic [1:0] count_next;
+
+  assign count_next = dmrs_count + 2'(go & cur_end & cur_dmrs);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h_wait <= 1'b0;
+      dmrs_next <= 1'b1;
+    end else begin
+      h_wait <= h_busy[count_next];
+      if (go)
+        dmrs_next <= cur_slot_end || (cur_end && mask[sym + 4'd1]);
+    end
+  end
+
   // DMRS output
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -326,8 +354,9 @@ module grid_in
       dmrs_valid <= go & cur_dmrs;
   end
 
+  // payload registers load freely, the valid flags say when they count
   always_ff @(posedge clk) begin
-    if (go && cur_dmrs) begin
+    if (cur_dmrs) begin
       dmrs.data <= cur_data;
       dmrs.k <= k;
       dmrs.sym_last <= cur_end;
@@ -346,7 +375,7 @@ module grid_in
   logic [63:0] low;
 
   always_ff @(posedge clk) begin
-    if (go && !cur_dmrs && !k[0])
+    if (!cur_dmrs && !k[0])
       low <= cur_data;
   end
 
@@ -360,7 +389,7 @@ module grid_in
   end
 
   always_ff @(posedge clk) begin
-    if (go && !cur_dmrs && k[0]) begin
+    if (!cur_dmrs && k[0] && !gb_full) begin
       gb_wr_data <= {cur_data, low};
       gb_wr_addr.sel <= slot;
       gb_wr_addr.bank <= bank;

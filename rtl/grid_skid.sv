@@ -43,12 +43,11 @@ module grid_skid #(
     end
   end
 
+  // an entry that is empty afterwards may take any value, which keeps pop off the spare enable
   always_ff @(posedge clk) begin
-    if (push && (count == 2'd0 || (count == 2'd1 && pop)))
-      out_data <= in_data;
-    else if (pop && count == 2'd2)
-      out_data <= spare;
-    if (push && count == 2'd1 && !pop)
+    if (pop || count == 2'd0)
+      out_data <= count == 2'd2 ? spare : in_data;
+    if (count == 2'd1)
       spare <= in_data;
   end
 

@@ -28,7 +28,8 @@ module gridbuf
   input  logic                      advance,
   output logic        [N_LANES-1:0] pair_valid,
   output pair_t       [N_LANES-1:0] pair,
-  output logic                      idle
+  output logic                      idle,
+  output logic [3:0]                h_busy
 );
 
   // drain sequencer
@@ -75,7 +76,8 @@ module gridbuf
     .span_last  (span_last),
     .sym_last   (sym_last),
     .filled     (filled),
-    .busy       (drain_busy)
+    .busy       (drain_busy),
+    .h_busy     (h_busy)
   );
 
   // a slot that still holds an unread symbol takes a write only for a pair

@@ -27,7 +27,8 @@ module gridbuf_drain
   output logic                     span_last,
   output logic                     sym_last,
   output logic [3:0]               filled,
-  output logic                     busy
+  output logic                     busy,
+  output logic [3:0]               h_busy
 );
 
   // span queue
@@ -174,6 +175,26 @@ module gridbuf_drain
   always_comb begin
     for (int b = 0; b < 4; b++)
       filled[b] = complete[b] != 2'd0;
+  end
+
+  // H store locations that queued spans and the active one have still to read. The active span
+  // drops out with its last read, which is all that the estimator must wait for.
+  logic [3:0] h_next;
+
+  always_comb begin
+    h_next = '0;
+    if (active)
+      h_next = h_next | 4'(1 << cur.h0) | 4'(1 << cur.h1);
+    for (int e = 0; e < 2; e++)
+      if (queue_count == 2'd2 || (queue_count == 2'd1 && queue_head == 1'(e)))
+        h_next = h_next | 4'(1 << queue[e].h0) | 4'(1 << queue[e].h1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      h_busy <= '0;
+    else
+      h_busy <= h_next;
   end
 
   assign h0 = cur.h0;

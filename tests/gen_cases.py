@@ -1,9 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench cases of Agusan-SLRX into tests/cases.
 
-Usage: python3 tests/gen_cases.py [--out DIR] [--hazard] [RUN ...]
-
---hazard also writes the H store reuse case, which is not in the bench runs.
+Usage: python3 tests/gen_cases.py [--out DIR] [RUN ...]
 """
 
 import copy
@@ -56,6 +54,10 @@ BEAT_MEASURE_LAST = 4
 BEAT_UNTIMED = 8
 
 LATENCY_BUDGET = 28
+
+# Beats before the end of the wide slot of stall_llr at which the decoder stops again. Only 9 and
+# 10 stop it between the last read of the extrapolation span and the release of its weight set.
+FETCH_STOP_BEATS = 9
 
 
 def package_lanes():
@@ -394,7 +396,7 @@ def run_workload():
 
 
 def run_stall_llr():
-    run = Run("stall_llr", 202, ready_high=False)
+    run = Run("stall_llr", 202, ready_high=False, hazard_ok=True)
     power_on(run)
     a = run.config(16, [1, 3, 5, 7], 9, 2, 24, delay_class=1, table=0, iir_shift=0)
     b = run.config(12, [1, 6, 11], 13, 3, 30, delay_class=1, table=1, iir_shift=0)
@@ -442,6 +444,27 @@ def run_stall_llr():
     run.op(OP_READY, 0, READY_LOW)
     run.op(OP_WAIT_STALL, 0, 300, run.slot_ends[-1])
     run.op(OP_READY, 0, READY_HIGH)
+
+    # a wide slot and two narrow ones behind a decoder stall. DMRS symbols 5 and 7 of the first
+    # narrow slot write the H store locations that the wide slot's extrapolation span reads.
+    wide = run.config(106, [1, 3, 5, 7], 11, 1, 20, delay_class=1, table=0)
+    narrow = run.config(10, [1, 3, 5, 7], 11, 1, 20, delay_class=1, table=0)
+    run.op(OP_WAIT_BEATS, 0, run.beat_ends[-1])
+    run.tables([wide])
+    run.op(OP_READY, 0, READY_LOW)
+    run.slot(wide, innovation=0.05)
+    run.slot(narrow, innovation=0.05)
+    run.slot(narrow, innovation=0.05, commit=False)
+    run.op(OP_WAIT_STALL, 0, 300, run.slot_ends[-1])
+    run.op(OP_READY, 0, READY_HIGH)
+
+    # The decoder stops again just after the extrapolation span's last pairs are read, so its
+    # weight set stays held while the narrow slot's last two spans close. Three fetches then wait.
+    run.op(OP_WAIT_BEATS, 0, run.beat_ends[-3] - FETCH_STOP_BEATS)
+    run.op(OP_READY, 0, READY_LOW)
+    run.op(OP_WAIT_CYCLES, 0, 1500)
+    run.op(OP_READY, 0, READY_HIGH)
+    run.notes.append("H store reuse: %s" % run.core.hazards)
     end(run)
     return run
 
@@ -856,26 +879,6 @@ def run_scan():
     return run
 
 
-def run_hstore_reuse():
-    run = Run("hstore_reuse", 1313, ready_high=False, hazard_ok=True)
-    power_on(run)
-    wide = run.config(106, [1, 3, 5, 7], 11, 1, 20, delay_class=1, table=0)
-    narrow = run.config(10, [1, 3, 5, 7], 11, 1, 20, delay_class=1, table=0)
-    run.load_taps(1)
-    run.tables([wide])
-
-    # the wide slot backs up the grid behind its own extrapolation span
-    run.op(OP_READY, 0, READY_LOW)
-    run.slot(wide, innovation=0.05)
-    run.slot(narrow, innovation=0.05)
-    run.slot(narrow, innovation=0.05, commit=False)
-    run.op(OP_WAIT_STALL, 0, 300, len(run.grid))
-    run.op(OP_READY, 0, READY_HIGH)
-    end(run)
-    run.notes.append("H store reuse: %s" % run.core.hazards)
-    return run
-
-
 RUNS = {
     "workload": run_workload,
     "stall_llr": run_stall_llr,
@@ -892,23 +895,14 @@ RUNS = {
 }
 
 
-HAZARD_RUNS = {
-    "hstore_reuse": run_hstore_reuse,
-}
-
-
 def main(args):
     folder = CASES
     if "--out" in args:
         at = args.index("--out")
         folder = args[at + 1]
         args = args[:at] + args[at + 2:]
-    known = dict(RUNS)
-    if "--hazard" in args:
-        args = [a for a in args if a != "--hazard"]
-        known.update(HAZARD_RUNS)
-    for name in args or known:
-        run = known[name]()
+    for name in args or RUNS:
+        run = RUNS[name]()
         ops, grid, beats, watchdog = run.write_files(folder)
         print("%-12s ops %5d  REs %6d  beats %6d  watchdog %d us" % (name, ops, grid, beats, watchdog))
         for note in run.notes:
