@@ -64,8 +64,23 @@ module clk_rst (
     .q     (bus_rst_sync)
   );
 
-  // in test mode the reset pins drive the domains directly, so capture can exercise them
-  assign core_rst_n = test_mode ? rst_n : core_rst_sync;
-  assign bus_rst_n  = test_mode ? hresetn : bus_rst_sync;
+  // in test mode the reset pins drive the domains directly, so capture can exercise them; the
+  // bypass is a cell so that synthesis adds no consensus term that keeps the raw reset in reach
+  // of the domain's flops when test_mode is 0
+  AO22x2_ASAP7_75t_SL u_core_rst_bypass (
+    .A1 (core_rst_sync),
+    .A2 (func_mode),
+    .B1 (rst_n),
+    .B2 (test_mode),
+    .Y  (core_rst_n)
+  );
+
+  AO22x2_ASAP7_75t_SL u_bus_rst_bypass (
+    .A1 (bus_rst_sync),
+    .A2 (func_mode),
+    .B1 (hresetn),
+    .B2 (test_mode),
+    .Y  (bus_rst_n)
+  );
 
 endmodule
