@@ -40,7 +40,12 @@ if {$build eq "units"} {
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# the stages folder feeds the equivalence check and leaves the netlist as it is
+if {$build eq "flat"} {
+    synthesize -stages $out_dir/stages
+} else {
+    synthesize
+}
 write_netlist $out_dir/$top.v
 
 report_results > $out_dir/results.rpt

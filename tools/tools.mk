@@ -4,3 +4,6 @@ THREADS := 8
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH = gatesyn $(SYNTH_SCRIPT)
 PNR = laypnr -threads $(THREADS) -exit
+
+# simulation of netlists
+SIM = poppy sim --threads 2 -nospecify
