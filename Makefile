@@ -59,7 +59,7 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
 	grep -E "^(floorplan|scan swap):" $(@D)/floorplan.log
 
 # global and detailed placement, then timing in each mode, two at a time
-PLACE_INPUTS := $(BUILD)/floorplan/floorplan.def $(SDC) flow/settings.tcl flow/read.tcl flow/place.tcl \
+PLACE_INPUTS := $(BUILD)/floorplan/floorplan.def $(SDC) flow/settings.tcl flow/read.tcl flow/place.tcl flow/scan_stitch.tcl \
                 flow/report.tcl
 $(BUILD)/place/inputs.sha: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$(PLACE_INPUTS),$(PNR))
@@ -89,8 +89,25 @@ early: $(PLACED_DB)
 check-slack: $(BUILD)/place/timing.txt
 	python3 flow/check_slack.py $(TOP) signoff/pending $(BUILD)/place/timing_*.txt
 
+# scan chains shifted on the placed netlist
+check-scan: $(PLACED_DB)
+	SIM="$(SIM)" tests/scan/run.sh $(BUILD)/place/placed.v $(BUILD)/place/scan_chains.map $(BUILD)/scan
+
+# netlist against the RTL, and the netlist simulations (four-state after reset; rate switches)
+equiv: $(NETLIST) $(PLACED_DB)
+	tools/equiv.sh $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv/synth $(RTL)
+	tools/equiv.sh $(PLACED_DB) $(BUILD)/synth/stages $(BUILD)/equiv/place $(RTL)
+
+netsim: $(NETLIST) $(PLACED_DB)
+	tools/netsim.sh $(NETLIST) $(BUILD)/netsim/synth stall_grid rate_open
+	tools/netsim.sh $(PLACED_DB) $(BUILD)/netsim/place stall_grid rate_open
+
+modeswitch: $(NETLIST) $(PLACED_DB)
+	tools/modeswitch.sh $(NETLIST) $(BUILD)/modeswitch/synth
+	tools/modeswitch.sh $(PLACED_DB) $(BUILD)/modeswitch/place
+
 # what CI runs on every landing
-.PHONY: ci check-slack test
+.PHONY: ci check-slack test check-scan equiv netsim modeswitch
 test:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	python3 -m pytest -q tests/test_model.py
@@ -98,4 +115,4 @@ test:
 	tests/units/run.sh $(BUILD)/units
 
 ci: test
-	$(MAKE) place check check-slack early
+	$(MAKE) place check check-slack check-scan netsim modeswitch early

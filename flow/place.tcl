@@ -32,6 +32,9 @@ puts "place: [llength $clock_insts] clock mux cells fixed at the die centre"
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $build/3_1_global.odb
 
+# scan chains by place
+source flow/scan_stitch.tcl
+
 # electrical and setup repair, then legalization
 estimate_parasitics -placement
 repair_design
@@ -41,5 +44,6 @@ improve_placement
 check_placement -verbose
 write_db $build/3_2_detail.odb
 write_def $build/placed.def
+write_verilog $build/placed.v
 
 report_design_area

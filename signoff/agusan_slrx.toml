@@ -2,10 +2,13 @@ include = "signoff/agusan_slrx.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/final/agusan_slrx"
+
 [files]
 synth = "build/synth/agusan_slrx.v"
-def = "build/final/agusan_slrx.def"
-gds = "build/final/agusan_slrx.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # modes, main first
 [[mode]]
@@ -32,3 +35,51 @@ model = ["tb/sram_model.sv", "tb/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/sram_model.sv", "tb/fakeram7_128x64.sv"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.commit_req", "u_ahb.store_req", "u_grid_in.commit_ack", "u_grid_in.frame_err",
+        "u_grid_in.hold_ack", "u_rate_seq.hold_req", "u_weights.store_ack"]
+reason = "four-phase handshake levels and the frame-error toggle, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn", "rst_n", "u_clk_rst.u_core_rst_sync.q"]
+reason = "resets assert asynchronously and release through the two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.wgt_mem", "u_ahb.tap_data", "u_ahb.wgt_hi", "u_ahb.wgt_lo", "u_ahb.tap_data3",
+        "u_ahb.tap_word", "u_ahb.wgt_word", "u_ahb.store_tap"]
+reason = "the store word is held by the bus side from the request until the acknowledge, and clk_core writes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cset"]
+reason = "the committed set is frozen in hclk from the commit request until the acknowledge, and clk_core copies it only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clk_rst.u_clk_mux.fast_on", "u_clk_rst.u_clk_mux.slow_on", "u_rate_seq.rate_slow"]
+to = ["u_clk_rst.u_clk_mux.fast_meta", "u_clk_rst.u_clk_mux.slow_meta"]
+reason = "glitch-free clock mux: each side's first enable stage takes the select and the other side's enable, both levels that change once per switch while the sequencer holds the select; the clock unit bench checks every clk_core phase"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_rst.u_clk_mux.fast_on", "u_clk_rst.u_clk_mux.slow_on"]
+to = ["u_rate_seq.u_fast_sync.meta", "u_rate_seq.u_slow_sync.meta"]
+reason = "the mux reports each side's enable to the sequencer through a two-stage synchronizer"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes SEQ and NONSEQ alike, so only htrans[1] is read"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, and scan_out is gated by test_mode"
