@@ -318,6 +318,12 @@ STATUS
 
 ahb_irq is the OR of the sticky bits masked by IRQ_EN.
 
+A framing error drops the slot when none of its REs has gone further than
+the input buffer. Otherwise the rest of the broken slot is completed
+inside the block with zero REs, so its spans still drain and every counter
+stays in step. Their LLRs leave as usual and are marked only by FRAME_ERR.
+Port REs are dropped until the next grid_first, which opens the next slot.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
