@@ -51,3 +51,13 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency [crossing_bound $core_master hclk] -from [get_clocks clk_core] -to [get_clocks hclk]
 # handshake crossing, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# scan inputs
+# Each scan_in reaches only the data pin of its chain's first scan flop, which scan_en at 0 turns off
+# here; it keeps the budget of that chain's clock so that every input stays constrained. Chain 0
+# holds the hclk flops.
+set scan_core_inputs [get_ports [lmap chain {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} { format {scan_in[%d]} $chain }]]
+set_input_delay {*}$core_reference -max $stream_input_budget $scan_core_inputs
+set_input_delay {*}$core_reference -min 0.0 $scan_core_inputs
+set_input_delay {*}$bus_reference -max 1200.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$bus_reference -min 0.0 [get_ports {scan_in[0]}]

@@ -9,3 +9,6 @@ run,rtl,stage,mode,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 ci-b17a7b2,b17a7b2,place,fast,25.2,0.0,44.9,0.0987,,45978,CI on a clean clone; setup repair in placement; registered smoother and correlator operands
 ci-b17a7b2,b17a7b2,place,slow,657.8,0.0,44.9,0.0987,,45978,CI on a clean clone
 ci-b17a7b2,b17a7b2,place,shift,700.0,0.0,40.0,0.0987,,45978,CI on a clean clone
+ci-343c9d3,343c9d3,place,fast,12.7,0.0,33.3,,,,CI on a clean clone; sixteen scan chains stitched; 91678 cells
+ci-343c9d3,343c9d3,place,slow,612.7,0.0,33.3,,,,CI on a clean clone
+ci-343c9d3,343c9d3,place,shift,735.3,0.0,32.7,,,,CI on a clean clone

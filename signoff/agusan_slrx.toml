@@ -83,3 +83,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, and scan_out is gated by test_mode"
+
+# scan inputs in the functional modes, where scan_en at 0 turns their chain's first data pin off;
+# each keeps the budget of its chain's clock (chain 0 is the hclk chain)
+[[timing.port]]
+name = ["scan_in[0]"]
+modes = ["fast", "slow"]
+input_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["fast"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["slow"]
+input_ns = [0.0, 0.815]

@@ -14,51 +14,60 @@ detection lane (N_LANES = 1, see below).
 
 ![placed layout](doc/layout.png)
 
-The picture is the placed design of commit b17a7b2 (power grid on top;
+The picture is the placed design of commit 343c9d3 (power grid on top;
 grid buffer north, H store south, weight and tap memories east).
 
 ## Targets and results
 
-Figures are from commit b17a7b2, run `ci-b17a7b2` (the CI script on a clean
-clone): testbench in the simulator, synthesis, placement at SS with
-placement parasitics and ideal clocks. Nothing is routed yet, so no figure
-below is a sign-off figure.
+Figures are from commit 343c9d3, run `ci-343c9d3` (the CI script on a clean
+clone): testbench in the simulator, synthesis, placement with the scan
+chains stitched, at SS with placement parasitics and ideal clocks. Nothing
+is routed yet, so no figure below is a sign-off figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | bench, all runs |
 | Span of 5,088 REs, first to last beat | at most 9,366 cycles | 5,087 cycles | bench, workload |
 | REs per lane per cycle | at least 0.98 | 1.000 | bench, workload |
-| Cells (planned 85,000) | under about 110,000 for one level | 92,228 | synthesis |
-| Setup, fast mode, placed, SS | WNS 0 | +25.2 ps | placement |
-| Setup, slow mode, placed, SS | WNS 0 | +657.8 ps | placement |
-| Setup, shift mode, placed, SS | WNS 0 | +700.0 ps | placement |
-| Hold, placed, SS, ideal clocks | WNS 0 | +40.0 ps | placement |
-| Utilization | 63% | 63.0% planned | floorplan |
+| Cells (planned 85,000) | under about 110,000 for one level | 91,678 | synthesis |
+| Setup, fast mode, placed, SS | WNS 0 | +12.7 ps | placement |
+| Setup, slow mode, placed, SS | WNS 0 | +612.7 ps | placement |
+| Setup, shift mode, placed, SS | WNS 0 | +735.3 ps | placement |
+| Hold, placed, SS, ideal clocks | WNS 0 | +32.7 ps | placement |
+| Utilization | 63% | 63.0% planned, 66% placed | floorplan, placement |
 | Outline | 3:2, long edge west | 216.5 x 324.8 um | floorplan |
 | clk_core skew | 60 ps | not measured yet | |
 | Insertion delay from either PLL pin | 380 ps | not measured yet | |
 | SLVT share | at most 28% | about 21% in synthesis | synthesis |
 | Static IR drop | 3% per rail | not measured yet | |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 97.9% and 96.6% (one run earlier) | sign-off coverage |
+| Scan chains | 16, hclk apart | 16 (1 hclk, 15 clk_core), 29,184 bits shifted, none wrong | scan shift |
+| clk_core phases at rate switches | at least 476 ps | 476 ps over 7 switches | mode-switch netlist run |
+| Control outputs after reset | never unknown | 0 unknown in 44,705 samples (run rate_open) | four-state netlist run |
 
 ## Status
 
 Closed: the specification and interface specification, the reference
-model, the RTL of every unit at full size, the testbench (eleven runs, all
-bit-exact against the model), mutants, the constraints of all three modes,
-and the flow from synthesis through placement, with placed timing met in
-every mode and the early sign-off check passing.
+model, the RTL of every unit at full size, the testbench (twelve runs, all
+bit-exact against the model, including the review cases), mutants, the
+constraints of all three modes, and the flow from synthesis through
+placement with sixteen stitched scan chains, with placed timing met in
+every mode and the early sign-off check passing. The scan shift, the
+four-state run after reset and the mode-switch run pass on the
+synthesized and placed netlists.
 
-Open, in signoff/pending or below: the clock trees, routing, GDS and the
-whole sign-off run in every mode and corner; the scan chains are swapped
-in but not stitched; coverage has not been judged; equivalence of the
-final netlist; the mode-switch netlist simulation and the four-state
-netlist simulation. The design is not signed off.
+Open: the clock trees, routing, GDS and the whole sign-off run in every
+mode and corner (the clock-tree and routing scripts are in progress and
+not yet part of the flow); skew, insertion delay and IR drop are therefore
+not measured. The equivalence proof (`make equiv`) ends undecided and is
+not in CI. signoff/pending lists the open items with their figures. The
+design is not signed off.
 
 N_LANES is 1. The first synthesis gave 130,098 cells at two lanes, over the
 about 110,000 cells that one level can be signed off at on this machine, and
-92,228 at one lane, which is the nearest to the planned 85,000. One lane
+92,228 at one lane (91,678 at commit 343c9d3), which is the nearest to
+the planned 85,000. One lane
 meets every throughput target (runs/2026-12-23-size.rst).
 
 ## Using it
@@ -74,7 +83,9 @@ numpy and pytest, and the synthesis and layout tools named in
 | `make synth`, `make floorplan`, `make place` | the flow, one database per stage, under build/ |
 | `make check` | holds the placed design to the floorplan targets |
 | `make early` | the early sign-off run on the placed DEF |
-| `make ci` | what CI runs: `make test`, then placement, `make check`, the slack check and `make early` |
+| `make check-scan`, `make netsim`, `make modeswitch` | scan shift, four-state run after reset and rate switches, on the netlists |
+| `make equiv` | the netlists against the RTL (undecided so far) |
+| `make ci` | what CI runs: `make test`, then placement, `make check`, the slack check, the three netlist runs and `make early` |
 
 The test command is `make ci`. A stage reruns only when its inputs'
 content changes. build/ may be a link to a cache folder.
