@@ -12,3 +12,6 @@ ci-b17a7b2,b17a7b2,place,shift,700.0,0.0,40.0,0.0987,,45978,CI on a clean clone
 ci-343c9d3,343c9d3,place,fast,12.7,0.0,33.3,,,,CI on a clean clone; sixteen scan chains stitched; 91678 cells
 ci-343c9d3,343c9d3,place,slow,612.7,0.0,33.3,,,,CI on a clean clone
 ci-343c9d3,343c9d3,place,shift,735.3,0.0,32.7,,,,CI on a clean clone
+ci-c79517e,c79517e,place,fast,17.8,0.0,34.2,,,45746,CI on a clean clone; scan inputs constrained in the functional modes; 91678 cells
+ci-c79517e,c79517e,place,slow,679.9,0.0,34.2,,,45746,CI on a clean clone
+ci-c79517e,c79517e,place,shift,738.6,0.0,34.2,,,45746,CI on a clean clone

@@ -19,7 +19,7 @@ grid buffer north, H store south, weight and tap memories east).
 
 ## Targets and results
 
-Figures are from commit 343c9d3, run `ci-343c9d3` (the CI script on a clean
+Figures are from commit c79517e, run `ci-c79517e` (the CI script on a clean
 clone): testbench in the simulator, synthesis, placement with the scan
 chains stitched, at SS with placement parasitics and ideal clocks. Nothing
 is routed yet, so no figure below is a sign-off figure.
@@ -30,10 +30,10 @@ is routed yet, so no figure below is a sign-off figure.
 | Span of 5,088 REs, first to last beat | at most 9,366 cycles | 5,087 cycles | bench, workload |
 | REs per lane per cycle | at least 0.98 | 1.000 | bench, workload |
 | Cells (planned 85,000) | under about 110,000 for one level | 91,678 | synthesis |
-| Setup, fast mode, placed, SS | WNS 0 | +12.7 ps | placement |
-| Setup, slow mode, placed, SS | WNS 0 | +612.7 ps | placement |
-| Setup, shift mode, placed, SS | WNS 0 | +735.3 ps | placement |
-| Hold, placed, SS, ideal clocks | WNS 0 | +32.7 ps | placement |
+| Setup, fast mode, placed, SS | WNS 0 | +17.8 ps | placement |
+| Setup, slow mode, placed, SS | WNS 0 | +679.9 ps | placement |
+| Setup, shift mode, placed, SS | WNS 0 | +738.6 ps | placement |
+| Hold, placed, SS, ideal clocks | WNS 0 | +34.2 ps | placement |
 | Utilization | 63% | 63.0% planned, 66% placed | floorplan, placement |
 | Outline | 3:2, long edge west | 216.5 x 324.8 um | floorplan |
 | clk_core skew | 60 ps | not measured yet | |
