@@ -14,13 +14,19 @@ MODES := fast slow shift
 NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/2_5_scan.odb
 PLACED_DB := $(BUILD)/place/3_2_detail.odb
+CTS_DB := $(BUILD)/cts/4_2_cts.odb
+ROUTED_DB := $(BUILD)/route/5_2_route.odb
+FINAL_DEF := $(BUILD)/final/$(TOP).def
 
-.PHONY: all synth floorplan place check early FORCE
-all: place
+.PHONY: all synth floorplan place cts clock route final check early FORCE
+all: final
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(BUILD)/place/timing.txt
+cts: $(CTS_DB)
+route: $(ROUTED_DB)
+final: $(BUILD)/final/$(TOP).gds
 
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is
 # rewritten only when they differ, so make's dates follow the content.
@@ -76,6 +82,47 @@ $(BUILD)/place/timing.txt: $(PLACED_DB)
 	done
 	cat $(foreach mode,$(MODES),$(@D)/timing_$(mode).txt) > $@
 	cat $@
+
+# clock tree, then setup and hold repair in every mode at SS and FF
+CTS_INPUTS := $(SDC) flow/settings.tcl flow/read.tcl flow/timing.tcl flow/cts.tcl
+$(BUILD)/cts/inputs.sha: FORCE $(PLACED_DB)
+	$(call stamp,$(PLACED_DB) $(CTS_INPUTS),$(PNR))
+
+$(CTS_DB): $(BUILD)/cts/inputs.sha
+	STAGE_DIR=$(@D) PLACED_DB=$(PLACED_DB) $(PNR) flow/cts.tcl > $(@D)/cts.log 2>&1 \
+	    || { tail -20 $(@D)/cts.log; exit 1; }
+	grep -E "^timing cts" $(@D)/cts.log
+
+# clk_core skew and insertion at SS in both functional modes; fails on a missed target
+clock: $(CTS_DB)
+	LAYOUT_DB=$(CTS_DB) PARASITICS=placement CLOCK_REPORT=$(BUILD)/cts/clock.txt $(PNR) flow/clock_report.tcl \
+	    > $(BUILD)/cts/clock.log 2>&1; status=$$?; cat $(BUILD)/cts/clock.txt; exit $$status
+
+# global route, repair on its parasitics, detailed route
+ROUTE_INPUTS := $(SDC) flow/settings.tcl flow/read.tcl flow/timing.tcl flow/scenes.tcl flow/route.tcl
+$(BUILD)/route/inputs.sha: FORCE $(CTS_DB)
+	$(call stamp,$(CTS_DB) $(ROUTE_INPUTS),$(PNR))
+
+$(ROUTED_DB): $(BUILD)/route/inputs.sha
+	STAGE_DIR=$(@D) CTS_DB=$(CTS_DB) $(PNR) flow/route.tcl > $(@D)/route.log 2>&1 \
+	    || { tail -20 $(@D)/route.log; exit 1; }
+	grep -E "^(timing|route)" $(@D)/route.log
+
+# fill, supplies, extracted timing, DEF, netlist, GDS and picture
+FINAL_INPUTS := $(SDC) flow/settings.tcl flow/read.tcl flow/timing.tcl flow/scenes.tcl flow/final.tcl flow/gds.py \
+                flow/picture.tcl
+$(BUILD)/final/inputs.sha: FORCE $(ROUTED_DB)
+	$(call stamp,$(ROUTED_DB) $(FINAL_INPUTS),$(PNR))
+
+$(FINAL_DEF): $(BUILD)/final/inputs.sha
+	STAGE_DIR=$(@D) ROUTED_DB=$(ROUTED_DB) $(PNR) flow/final.tcl > $(@D)/final.log 2>&1 \
+	    || { tail -20 $(@D)/final.log; exit 1; }
+	grep -E "^(timing|final)" $(@D)/final.log
+
+$(BUILD)/final/$(TOP).gds: $(FINAL_DEF)
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	FINAL_DEF=$(FINAL_DEF) IMAGE=$(@D)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	    > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # floorplan targets held against the placed layout
 check: $(PLACED_DB)

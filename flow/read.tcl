@@ -1,5 +1,6 @@
 source flow/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
+# placement times at SS alone; stages behind the tree set corners first
 if {![info exists corners]} { set corners SS }
 
 set_thread_count $threads

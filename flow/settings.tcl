@@ -33,3 +33,25 @@ set place_setup_margin 0.0
 set clock_mux_cells {u_clk_rst/u_clk_mux/u_fast_gate/u_icg u_clk_rst/u_clk_mux/u_slow_gate/u_icg
     u_clk_rst/u_clk_mux/u_mux_or u_clk_rst/u_core_tmux u_clk_rst/u_hclk_tmux}
 set threads 8
+
+# modes
+set modes {fast slow shift}
+
+# clock tree
+set tree_mode shift
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_max_skew 50.0
+set clock_wire_layer M5
+set clock_trunk_layers M5-M7
+set cts_setup_margin 0.0
+set hold_margin 5.0
+
+# routing
+set route_adjustment 0.25
+set route_setup_margin 0.0
+set fill_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+
+# clock targets at SS, in ps
+set clock_skew_limit 60.0
+set clock_insertion_limit 380.0

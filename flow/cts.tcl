@@ -1,0 +1,53 @@
+set corners {SS FF}
+source flow/read.tcl
+source flow/timing.tcl
+set build $::env(STAGE_DIR)
+
+read_db $::env(PLACED_DB)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*}
+
+# The tree is built in shift mode alone. There scan_clk drives both the clk_core and the hclk
+# trees, so the builder balances them against each other and the scan paths between them need
+# no hold buffers. The functional modes define clk_core on the mux pin from either board clock,
+# and two generated clocks on one pin would stop the builder.
+set ::clock_tree_built 0
+set_mode $tree_mode
+foreach corner $corners {
+    define_scene ${tree_mode}_$corner -mode $tree_mode -liberty [dict get $liberty $corner]
+}
+read_sdc -mode $tree_mode constraints/$tree_mode.sdc
+
+# Clock tree, SRAMs included. The builder keeps the macros' clock pins within a few ps of the
+# mean flop arrival; hanging them on register leaves after the tree put them up to 112 um from
+# the nearest leaf and 250 ps late.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+write_db $build/4_1_tree.odb
+
+# every mode at every corner, port budgets behind the tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc -mode $tree_mode constraints/$tree_mode.sdc
+foreach mode [lsearch -all -inline -not -exact $modes $tree_mode] {
+    set_mode $mode
+    foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $liberty $corner]
+    }
+    read_sdc -mode $mode constraints/$mode.sdc
+}
+report_scenes $build tree
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_scenes $build cts
+write_db $build/4_2_cts.odb
+write_def $build/cts.def
+report_design_area
