@@ -15,3 +15,13 @@ ci-343c9d3,343c9d3,place,shift,735.3,0.0,32.7,,,,CI on a clean clone
 ci-c79517e,c79517e,place,fast,17.8,0.0,34.2,,,45746,CI on a clean clone; scan inputs constrained in the functional modes; 91678 cells
 ci-c79517e,c79517e,place,slow,679.9,0.0,34.2,,,45746,CI on a clean clone
 ci-c79517e,c79517e,place,shift,738.6,0.0,34.2,,,45746,CI on a clean clone
+2026-12-23-route,aa78d1dcc74a,place,fast,28.7,0.0,34.2,,,45898,SS; placement parasitics; ideal clocks; setup repair at placement
+2026-12-23-route,aa78d1dcc74a,cts,fast,6.1,0.0,6.8,,,46178,SS setup; hold worst of SS and FF; tree built in shift mode
+2026-12-23-route,aa78d1dcc74a,cts,slow,384.1,0.0,6.8,,,46178,SS setup; hold worst of SS and FF
+2026-12-23-route,aa78d1dcc74a,cts,shift,384.1,0.0,6.8,,,46178,SS setup; hold worst of SS and FF
+2026-12-23-route,aa78d1dcc74a,route,fast,11.8,0.0,11.2,10,0,,global-route parasitics after repair; detailed route 0 violations
+2026-12-23-route,aa78d1dcc74a,route,slow,400.2,0.0,11.2,10,0,,global-route parasitics after repair
+2026-12-23-route,aa78d1dcc74a,route,shift,400.2,0.0,11.2,10,0,,global-route parasitics after repair
+2026-12-23-route,aa78d1dcc74a,final,fast,6.3,0.0,-26.6,,0,46235,extracted; hold -26.6 at FF; SLVT 36.8% of cells
+2026-12-23-route,aa78d1dcc74a,final,slow,523.3,0.0,-36.8,,0,46235,extracted; hold -36.8 at SS
+2026-12-23-route,aa78d1dcc74a,final,shift,523.3,0.0,-39.6,,0,46235,extracted; hold -39.6 at SS and -28.5 at FF
