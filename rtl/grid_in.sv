@@ -165,9 +165,7 @@ module grid_in
   logic [63:0] cur_data;
   logic [15:0] mask;
 
-  assign take = pending & commit_seen & ~commit_ack;
   assign adopt = boundary & ~held & ~h_held & head_valid & head.first & take;
-  assign expect_first = take ? next_first : first_sym;
   assign cur_dmrs = start | sym_dmrs;
   assign cur_end = ~start & k_end;
   assign cur_slot_end = cur_end & sym == cfg.sym_last;
@@ -239,6 +237,21 @@ module grid_in
       state <= SKIP;
     else
       state <= state_next;
+  end
+
+  // the take decision and the first symbol it implies are registered to keep them off the slot start path
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      take <= 1'b0;
+    else
+      take <= pending & commit_seen & ~commit_ack & ~adopt;
+  end
+
+  always_ff @(posedge clk) begin
+    if (adopt || (pending && commit_seen && !commit_ack))
+      expect_first <= next_first;
+    else
+      expect_first <= first_sym;
   end
 
   // configuration copy
@@ -333,7 +346,7 @@ module grid_in
   // symbol can write it, so the extra register only delays the release by a cycle.
   logic [1:0] count_next;
 
-  assign count_next = dmrs_count + 2'(go & cur_end & cur_dmrs);
+  assign count_next = dmrs_count + {1'b0, go & cur_end & cur_dmrs};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -356,7 +369,7 @@ module grid_in
 
   // payload registers load freely, the valid flags say when they count
   always_ff @(posedge clk) begin
-    if (cur_dmrs) begin
+    if (sym_dmrs || boundary) begin
       dmrs.data <= cur_data;
       dmrs.k <= k;
       dmrs.sym_last <= cur_end;
@@ -375,7 +388,7 @@ module grid_in
   logic [63:0] low;
 
   always_ff @(posedge clk) begin
-    if (!cur_dmrs && !k[0])
+    if (!k[0])
       low <= cur_data;
   end
 
@@ -389,7 +402,7 @@ module grid_in
   end
 
   always_ff @(posedge clk) begin
-    if (!cur_dmrs && k[0] && !gb_full) begin
+    if (k[0] && !gb_full) begin
       gb_wr_data <= {cur_data, low};
       gb_wr_addr.sel <= slot;
       gb_wr_addr.bank <= bank;
