@@ -16,9 +16,10 @@ FLOORPLAN_DB := $(BUILD)/floorplan/2_5_scan.odb
 PLACED_DB := $(BUILD)/place/3_2_detail.odb
 CTS_DB := $(BUILD)/cts/4_2_cts.odb
 ROUTED_DB := $(BUILD)/route/5_2_route.odb
+ECO_DB := $(BUILD)/eco/5_3_eco.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
-.PHONY: all synth floorplan place cts clock route final check early FORCE
+.PHONY: all synth floorplan place cts clock route eco final check check-layout views early FORCE
 all: final
 
 synth: $(NETLIST)
@@ -26,6 +27,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(BUILD)/place/timing.txt
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
+eco: $(ECO_DB)
 final: $(BUILD)/final/$(TOP).gds
 
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is
@@ -108,14 +110,24 @@ $(ROUTED_DB): $(BUILD)/route/inputs.sha
 	    || { tail -20 $(@D)/route.log; exit 1; }
 	grep -E "^(timing|route)" $(@D)/route.log
 
+# setup and hold repair on extracted parasitics, routed again
+ECO_INPUTS := $(SDC) flow/settings.tcl flow/read.tcl flow/timing.tcl flow/scenes.tcl flow/eco.tcl $(ROUTED_REPAIR)
+$(BUILD)/eco/inputs.sha: FORCE $(ROUTED_DB)
+	$(call stamp,$(ROUTED_DB) $(ECO_INPUTS),$(PNR))
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha
+	STAGE_DIR=$(@D) ROUTED_DB=$(ROUTED_DB) ROUTED_REPAIR=$(ROUTED_REPAIR) $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 \
+	    || { tail -20 $(@D)/eco.log; exit 1; }
+	grep -E "^(timing|eco)" $(@D)/eco.log
+
 # fill, supplies, extracted timing, DEF, netlist, GDS and picture
 FINAL_INPUTS := $(SDC) flow/settings.tcl flow/read.tcl flow/timing.tcl flow/scenes.tcl flow/final.tcl flow/gds.py \
                 flow/picture.tcl
-$(BUILD)/final/inputs.sha: FORCE $(ROUTED_DB)
-	$(call stamp,$(ROUTED_DB) $(FINAL_INPUTS),$(PNR))
+$(BUILD)/final/inputs.sha: FORCE $(ECO_DB)
+	$(call stamp,$(ECO_DB) $(FINAL_INPUTS),$(PNR))
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
-	STAGE_DIR=$(@D) ROUTED_DB=$(ROUTED_DB) $(PNR) flow/final.tcl > $(@D)/final.log 2>&1 \
+	STAGE_DIR=$(@D) ROUTED_DB=$(ECO_DB) $(PNR) flow/final.tcl > $(@D)/final.log 2>&1 \
 	    || { tail -20 $(@D)/final.log; exit 1; }
 	grep -E "^(timing|final)" $(@D)/final.log
 
@@ -126,7 +138,35 @@ $(BUILD)/final/$(TOP).gds: $(FINAL_DEF)
 
 # floorplan targets held against the placed layout
 check: $(PLACED_DB)
-	$(ODB_PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def $(BUILD)/floorplan/plan.json
+	$(ODB_PYTHON) flow/check_floorplan.py $(BUILD)/place/placed.def $(BUILD)/floorplan/plan.json signoff/pending
+
+# clk_core skew and insertion on the final layout's extracted parasitics
+$(BUILD)/final/clock.txt: $(FINAL_DEF)
+	LAYOUT_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef CLOCK_REPORT=$@.new $(PNR) flow/clock_report.tcl \
+	    > $(BUILD)/final/clock.log 2>&1 || true
+	test -s $@.new || { tail -20 $(BUILD)/final/clock.log; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# the targets that sign-off does not measure, on the final layout: outline, utilization, pins,
+# macros, SLVT share, skew, insertion and the router's violations, then the flow's own slack; a
+# miss passes only under its pending row
+check-layout: $(BUILD)/final/clock.txt
+	$(ODB_PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(BUILD)/floorplan/plan.json signoff/pending $(BUILD)/final/clock.txt \
+	    $(BUILD)/final/drc.rpt
+	python3 flow/check_slack.py $(TOP) signoff/pending $(BUILD)/final/timing.txt
+
+# hand-off views: GDS, LEF, Liberty of each mode and corner, netlist, SPEF and SDC
+VIEW_SCENES := fast/SS fast/FF slow/SS slow/FF shift/SS shift/FF
+views: $(BUILD)/final/$(TOP).gds
+	mkdir -p $(BUILD)/views
+	for scene in $(VIEW_SCENES); do \
+	    MODE=$${scene%/*} CORNER=$${scene#*/} FINAL_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef \
+	        VIEWS_DIR=$(BUILD)/views $(PNR) flow/views.tcl > $(BUILD)/views/$${scene%/*}_$${scene#*/}.log 2>&1 \
+	        || { tail -20 $(BUILD)/views/$${scene%/*}_$${scene#*/}.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).def $(BUILD)/views/
+	ls $(BUILD)/views
 
 # constraints and taps before routing
 early: $(PLACED_DB)
@@ -153,8 +193,21 @@ modeswitch: $(NETLIST) $(PLACED_DB)
 	tools/modeswitch.sh $(NETLIST) $(BUILD)/modeswitch/synth
 	tools/modeswitch.sh $(PLACED_DB) $(BUILD)/modeswitch/place
 
+# the same netlist runs on the final netlist
+.PHONY: final-sims check-scan-final netsim-final modeswitch-final
+final-sims: check-scan-final netsim-final modeswitch-final
+
+check-scan-final: $(FINAL_DEF)
+	SIM="$(SIM)" tests/scan/run.sh $(BUILD)/final/$(TOP).v $(BUILD)/place/scan_chains.map $(BUILD)/scan-final
+
+netsim-final: $(FINAL_DEF)
+	tools/netsim.sh $(BUILD)/final/$(TOP).v $(BUILD)/netsim/final stall_grid rate_open
+
+modeswitch-final: $(FINAL_DEF)
+	tools/modeswitch.sh $(BUILD)/final/$(TOP).v $(BUILD)/modeswitch/final
+
 # what CI runs on every landing
-.PHONY: ci check-slack test check-scan equiv netsim modeswitch
+.PHONY: ci check-slack test check-scan equiv netsim modeswitch signoff-layout
 test:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	python3 -m pytest -q tests/test_model.py
@@ -163,3 +216,10 @@ test:
 
 ci: test
 	$(MAKE) place check check-slack check-scan netsim modeswitch early
+	$(MAKE) final check-layout final-sims signoff-layout
+
+# sign-off's layout and timing checks on the final layout: illegal macros, open supplies, unrouted
+# nets, unconstrained ends, exceptions that match nothing and negative slack fail unless pending
+signoff-layout: $(FINAL_DEF)
+	signoff run signoff/$(TOP).toml --only placement,macros,grid,routing,constrained,exceptions,sdc,slack \
+	    --out $(BUILD)/signoff/layout

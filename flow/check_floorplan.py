@@ -7,17 +7,32 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import design as flow
 
 def_path, plan_path = sys.argv[1:3]
+pending_path = sys.argv[3] if len(sys.argv) > 3 else None
+clock_path = sys.argv[4] if len(sys.argv) > 4 else None
+drc_path = sys.argv[5] if len(sys.argv) > 5 else None
 cfg = flow.settings()
 block = flow.read_layout(def_path)
 with open(plan_path) as text:
     plan = json.load(text)
 dbu = block.getDbUnitsPerMicron()
 failures = []
+listed = []
+
+# a miss passes only where signoff/pending lists its key
+pending = set()
+if pending_path:
+    with open(pending_path) as text:
+        pending = {line.split()[0] for line in text if line.strip() and not line.startswith("#")}
 
 
-def check(ok, message):
-    print(("ok    " if ok else "FAIL  ") + message)
-    if not ok:
+def check(ok, message, key="floorplan"):
+    if ok:
+        print("ok    " + message)
+    elif key in pending:
+        print(f"open  {message} (pending as {key})")
+        listed.append(message)
+    else:
+        print(f"FAIL  {message} (key {key})")
         failures.append(message)
 
 
@@ -34,14 +49,17 @@ check(all(abs(a - b) < 1e-3 for a, b in zip(die, plan["die"])), f"die as planned
 # utilization: synthesized cells and macros over the core
 check(abs(cfg["utilization"] - 0.63) < 1e-9, f"utilization target in the settings is {cfg['utilization']}")
 planned = (plan["cell_area"] + plan["macro_area"]) / core_area
-check(abs(planned - 0.63) <= 0.005, f"planned utilization {100 * planned:.2f}% (63 +- 0.5)")
+check(abs(planned - 0.63) <= 0.005, f"planned utilization {100 * planned:.2f}% (63 +- 0.5)", "utilization")
 insts = list(block.getInsts())
-placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu ** 2
-print(f"info  placed utilization {100 * placed_area / core_area:.2f}% with taps, scan flops and repair")
+filling = ("FILLER", "DECAP")
+placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+                  if not inst.getMaster().getName().startswith(filling)) / dbu ** 2
+print(f"info  utilization {100 * placed_area / core_area:.2f}% of the core with macros, taps, scan flops, "
+      f"clock tree and repair (fillers and decaps left out)")
 
 # outline: 3:2, long edge west
 width, height = die[2] - die[0], die[3] - die[1]
-check(abs(height / width - 1.5) <= 0.0075, f"die {width:.3f} x {height:.3f} um, height/width {height / width:.4f}")
+check(abs(height / width - 1.5) <= 0.0075, f"die {width:.3f} x {height:.3f} um, height/width {height / width:.4f}", "outline")
 
 # macros: bands, orientation and keep-outs
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
@@ -109,14 +127,14 @@ for term in block.getBTerms():
     places[term.getName()] = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu,
                               box.getTechLayer().getName())
 unplaced = [name for name, place in places.items() if place is None]
-check(not unplaced, f"{len(unplaced)} unplaced pins")
+check(not unplaced, f"{len(unplaced)} unplaced pins", "pins")
 middle = (die[1] + die[3]) / 2
 for label, order in orders.items():
     upper = label == "grid"
     ys = [places[name][1] for name in order if places.get(name)]
     side_ok = all(abs(places[name][0] - die[0]) < 0.5 and (places[name][1] > middle) == upper for name in order)
-    check(side_ok, f"{label}_* on the {'upper' if upper else 'lower'} half of the west edge")
-    check(all(a > b for a, b in zip(ys, ys[1:])), f"{label}_* in the team's order, north to south")
+    check(side_ok, f"{label}_* on the {'upper' if upper else 'lower'} half of the west edge", "pins")
+    check(all(a > b for a, b in zip(ys, ys[1:])), f"{label}_* in the team's order, north to south", "pins")
 north_groups = [
     ("ahb_*", lambda n: n.startswith("ahb_"), 0, 1 / 3),
     ("clocks and resets", lambda n: n in ("clk_fast", "clk_slow", "hclk", "scan_clk", "rst_n", "hresetn"), 1 / 3, 2 / 3),
@@ -126,7 +144,7 @@ for label, member, begin, end in north_groups:
     names = [n for n in places if member(n) and places[n]]
     low, high = die[0] + begin * width, die[0] + end * width
     bad = [n for n in names if abs(places[n][1] - die[3]) > 0.5 or not low <= places[n][0] <= high]
-    check(names and not bad, f"{label} on the north edge, {low:.0f} to {high:.0f} um ({len(bad)} of {len(names)} off)")
+    check(names and not bad, f"{label} on the north edge, {low:.0f} to {high:.0f} um ({len(bad)} of {len(names)} off)", "pins")
 
 # layers: M1 to M7, signals from M2
 tech = block.getDataBase().getTech()
@@ -146,5 +164,33 @@ for net in block.getNets():
 top_supply = max(supply_layers, key=lambda name: rank.get(name, 0)) if supply_layers else "none"
 check(top_supply == "M7", f"supply straps up to {top_supply}, rails on {'M1' if 'M1' in supply_layers else 'nothing'}")
 
-print(f"check_floorplan: {len(failures)} failed")
+# threshold voltages: SLVT at most 28% of the logic cells (taps, fillers and decaps left out)
+physical = ("TAPCELL", "FILLER", "DECAP")
+flavors = {"R": 0, "L": 0, "SL": 0}
+for inst in insts:
+    name = inst.getMaster().getName()
+    match = re.match(r"(\w+?)_ASAP7_75t_(R|L|SL)$", name)
+    if match and not match.group(1).startswith(physical):
+        flavors[match.group(2)] += 1
+logic = sum(flavors.values())
+share = flavors["SL"] / logic if logic else 1.0
+check(logic > 0 and share <= 0.28, f"SLVT {flavors['SL']} of {logic} logic cells, {100 * share:.1f}% (at most 28%), "
+      f"LVT {flavors['L']}, RVT {flavors['R']}", "slvt-share")
+
+# clk_core skew and insertion, from the clock report of the same layout
+if clock_path:
+    lines = [line.split() for line in open(clock_path) if line.split()[:1] in (["fast"], ["slow"])]
+    check(len(lines) == 2, f"clock report {os.path.basename(clock_path)} gives {len(lines)} of 2 functional modes", "clock")
+    for words in lines:
+        skew, insertion = float(words[words.index("skew") + 1]), float(words[words.index("insertion") + 1])
+        check(skew <= 60.0, f"clk_core skew {skew:.1f} ps in {words[0]} mode (at most 60)", "clock-skew")
+        check(insertion <= 380.0, f"clk_core insertion {insertion:.1f} ps from {words[1]} (at most 380)", "clock-insertion")
+
+# the router's own check of the filled layout
+if drc_path:
+    with open(drc_path) as text:
+        violations = sum(1 for line in text if line.strip().startswith("violation type"))
+    check(violations == 0, f"{violations} routing violations in {os.path.basename(drc_path)}", "router-drc")
+
+print(f"check_floorplan: {len(failures)} failed, {len(listed)} open and pending")
 sys.exit(1 if failures else 0)

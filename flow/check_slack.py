@@ -1,8 +1,9 @@
 """Fail on negative slack of a flow stage that signoff/pending does not list.
 
-Each MODE line of the stage's timing files reads 'mode NAME wns PS tns PS hold PS'. A negative
-setup or hold slack must be covered by a pending row NAME:slack:setup/MODE/SS or
-NAME:slack:hold/MODE/SS (wildcards allowed)."""
+A placement's timing files hold lines 'mode MODE wns PS tns PS hold PS' (SS alone); the later
+stages' hold lines 'scene MODE_CORNER wns PS tns PS hold PS hold_tns PS'. A negative setup or hold
+slack must be covered by a pending row NAME:slack:setup/MODE/CORNER or NAME:slack:hold/MODE/CORNER
+(wildcards allowed)."""
 
 import fnmatch
 import pathlib
@@ -25,12 +26,17 @@ def main(top, pending, files):
     for name in files:
         for line in pathlib.Path(name).read_text().splitlines():
             words = line.split()
-            if len(words) != 8 or words[0] != "mode" or words[2:7:2] != ["wns", "tns", "hold"]:
+            if len(words) == 8 and words[0] == "mode" and words[2:7:2] == ["wns", "tns", "hold"]:
+                mode, corner = words[1], "SS"
+            elif (len(words) == 10 and words[0] == "scene" and words[2:9:2] == ["wns", "tns", "hold", "hold_tns"]
+                  and words[1].count("_") == 1):
+                mode, corner = words[1].split("_")
+            else:
                 raise SystemExit(f"check_slack: unreadable line in {name}: {line!r}")
-            mode, setup, hold = words[1], float(words[3]), float(words[7])
+            setup, hold = float(words[3]), float(words[7])
             read += 1
             for kind, slack in (("setup", setup), ("hold", hold)):
-                item = f"{top}:slack:{kind}/{mode}/SS"
+                item = f"{top}:slack:{kind}/{mode}/{corner}"
                 listed = any(fnmatch.fnmatchcase(item, key) for key in keys)
                 print(f"{item} {slack:.1f} ps{' (pending)' if slack < 0 and listed else ''}")
                 if slack < 0 and not listed:

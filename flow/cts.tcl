@@ -41,7 +41,8 @@ foreach mode [lsearch -all -inline -not -exact $modes $tree_mode] {
 report_scenes $build tree
 
 # setup, then hold at both corners
-repair_timing -setup -setup_margin $cts_setup_margin
+set_opt_config -keep_sizing_vt 1
+repair_timing -setup -setup_margin $cts_setup_margin -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 improve_placement

@@ -36,9 +36,12 @@ write_db $build/3_1_global.odb
 source flow/scan_stitch.tcl
 
 # electrical and setup repair, then legalization
+# Repair keeps each cell's threshold voltage. Free swaps had doubled the SLVT share to 34% at
+# placement, over the 28% target, for 10 ps of fast-mode slack.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $place_setup_margin
+set_opt_config -keep_sizing_vt 1
+repair_timing -setup -setup_margin $place_setup_margin -skip_vt_swap
 detailed_placement
 improve_placement
 check_placement -verbose

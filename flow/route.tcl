@@ -20,7 +20,8 @@ report_scenes $build global
 # repair on global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+set_opt_config -keep_sizing_vt 1
+repair_timing -setup -setup_margin $route_setup_margin -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -50,6 +50,11 @@ set hold_margin 5.0
 # routing
 set route_adjustment 0.25
 set route_setup_margin 0.0
+
+# repair on extracted parasitics
+set eco_hold_margin 5.0
+
+# fill
 set fill_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # clock targets at SS, in ps
