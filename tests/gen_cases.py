@@ -54,6 +54,7 @@ BEAT_MEASURE_LAST = 4
 BEAT_UNTIMED = 8
 
 LATENCY_BUDGET = 28
+PAUSES = 8
 
 # Beats before the end of the wide slot of stall_llr at which the decoder stops again. Only 9 and
 # 10 stop it between the last read of the extrapolation span and the release of its weight set.
@@ -101,6 +102,7 @@ class Run:
         self.stall = not ready_high
         self.hazard_ok = hazard_ok
         self.drain_end = 0
+        self.padded = 0
 
     # ops
 
@@ -212,8 +214,11 @@ class Run:
         return trial.slot(cfg, grid)
 
     def slot(self, cfg, innovation=0.05, delay_spread=0.004, gaps=None, measure_span=None, commit=True,
-             release=True, clipped=False):
-        """Queue one slot: commit a new set if asked, then the REs, then the expected beats."""
+             release=True, clipped=False, fault=None, untimed=False, pause=None):
+        """Queue one slot: commit a new set if asked, then the REs, then the expected beats.
+
+        fault breaks the framing (see broken_stream); the core completes the slot with zero REs from
+        the break on, or drops it when the break is at its first RE."""
         if commit:
             grid, bits = self._grid(cfg, innovation, delay_spread)
             self._calibrate(cfg, grid)
@@ -223,24 +228,38 @@ class Run:
             # the core decodes with the set in force
             used = copy.deepcopy(self.committed)
             grid, bits = self._grid(used, innovation, delay_spread)
-        result = self.core.slot(used, grid)
-        self._queue(used, grid, result, gaps, measure_span)
+        if fault is None or fault[0] == "stray":
+            result = self.core.slot(used, grid)
+        elif fault[1] == 0:
+            result = SlotDropped()
+        else:
+            result = self.core.slot(used, padded_grid(used, grid, fault[1]))
+        start = len(self.beats)
+        self._queue(used, grid, result, gaps, measure_span, fault, pause)
+        if untimed:
+            for beat in self.beats[start:]:
+                beat.flags |= BEAT_UNTIMED
         if release:
             self.op(OP_GRID_UNTIL, 0, len(self.grid), ns=len(self.grid_slot) * self.period())
-        self._check(used, result, bits, clipped)
+        if fault is None or fault[0] == "stray":
+            self._check(used, result, bits, clipped)
+        if fault is not None:
+            self.notes.append("slot %d: %s N_RB %d DMRS %s SYM_LAST %d framing broken by %s at RE %d of %d" % (
+                len(self.slot_ends) - 1, m.MOD_NAME[used.mod], used.n_rb, used.dmrs_symbols(), used.sym_last,
+                fault[0], fault[1] or 0, used.k * len(used.symbols())))
         return result
 
     def period(self):
         return SCAN_NS if self.scan else SLOW_NS if self.slow else FAST_NS
 
-    def _queue(self, cfg, grid, result, gaps, measure_span):
+    def _queue(self, cfg, grid, result, gaps, measure_span, fault=None, pause=None):
         dmrs = cfg.dmrs_symbols()
         self.grid_slot = []
         first = True
         sym_start = {}
         for sym in cfg.symbols():
             rows = grid[sym]
-            sym_start[sym] = len(self.grid) + len(self.grid_slot)
+            sym_start[sym] = len(self.grid) + self.padded + len(self.grid_slot)
             for k, row in enumerate(rows):
                 word = 0
                 for i, v in enumerate(row):
@@ -248,9 +267,17 @@ class Run:
                 last = k == len(rows) - 1
                 close = last and sym in dmrs and dmrs.index(sym) > 0
                 gap = int(gaps(self.rng)) if gaps else 0
+                if pause and pause[0] == len(self.grid_slot):
+                    gap = pause[1]
                 word |= (sym & 0xF) << 64 | int(first) << 68 | int(last) << 69 | int(close) << 70 | gap << 72
                 self.grid_slot.append(word)
                 first = False
+        length = len(self.grid_slot)
+        if fault is not None:
+            self.grid_slot = broken_stream(self.grid_slot, cfg, *fault)
+            # the core pads at one RE a cycle while the port waits, which the RE count does not show
+            if fault[1]:
+                self.padded += max(0, length - len(self.grid_slot))
         self.grid += self.grid_slot
         self.slot_ends.append(len(self.grid))
 
@@ -269,6 +296,8 @@ class Run:
             self.beats[lo].flags |= BEAT_MEASURE_FIRST
             self.beats[hi].flags |= BEAT_MEASURE_LAST
             self.flags |= FLAG_SPAN
+        if fault is not None and fault[1]:
+            self._unmark_padded(cfg, result, start, fault[1])
         self._time_spans(cfg, result, start, sym_start)
         index = start
         for sym, n in result.beat_symbols:
@@ -277,6 +306,22 @@ class Run:
         self.beat_ends.append(len(self.beats))
         if self.stall and self.core.hazards and not self.hazard_ok:
             raise AssertionError("%s: H store reuse under a decoder stall %s" % (self.name, self.core.hazards))
+
+    def _unmark_padded(self, cfg, result, start, at):
+        """A span whose closing DMRS symbol ends in the padding opens with no latency measurement."""
+        first_beat = {}
+        index = start
+        for sym, n in result.beat_symbols:
+            first_beat[sym] = index
+            index += n
+        order = cfg.symbols()
+        dmrs = cfg.dmrs_symbols()
+        for span in result.spans:
+            if span.extrap:
+                continue
+            close_end = (order.index(dmrs[span.index + 1]) + 1) * cfg.k - 1
+            if close_end >= at:
+                self.beats[first_beat[span.symbols[0]]].flags &= ~BEAT_SPAN_FIRST
 
     def _time_spans(self, cfg, result, start, sym_start):
         """Exempt from the latency limit a span whose lanes may still be busy with the one before.
@@ -341,6 +386,53 @@ class Run:
             f.write(BANNER + "\n")
             f.write("\n".join(self.notes + self.map) + "\n")
         return len(self.ops), len(self.grid), len(self.beats), watchdog_us
+
+
+class SlotDropped:
+    """A slot whose first RE breaks the framing: nothing of it reaches the core."""
+
+    def __init__(self):
+        self.beats = []
+        self.spans = []
+        self.beat_symbols = []
+
+
+def padded_grid(cfg, grid, at):
+    """The slot as the core completes it: REs from number at on (in port order) are zero."""
+    out = {}
+    for i, sym in enumerate(cfg.symbols()):
+        rows = grid[sym]
+        keep = min(max(at - i * cfg.k, 0), cfg.k)
+        out[sym] = list(rows[:keep]) + [(0, 0, 0, 0)] * (cfg.k - keep)
+    return out
+
+
+def broken_stream(words, cfg, kind, at):
+    """Port REs of a slot whose framing breaks at RE number at.
+
+    last: grid_last inverted there, sym: grid_sym one too high there, and the rest of the slot follows
+    and is dropped; first: the slot ends before RE at, so the next grid_first arrives early; stray:
+    one RE without grid_first follows the complete slot, and at is None; unconfigured: the slot is
+    intact but comes with no configuration in force, and at is 0. A break at RE 0 drops the whole
+    slot. No RE from the break on closes a span at the port."""
+    out = list(words)
+    if kind == "first":
+        out = out[:at]
+    elif kind == "last":
+        out[at] ^= 1 << 69
+    elif kind == "sym":
+        sym = (out[at] >> 64) & 0xF
+        out[at] = out[at] & ~(0xF << 64) | ((sym + 1) & 0xF) << 64
+    elif kind == "unconfigured":
+        pass
+    elif kind == "stray":
+        extra = out[-1] & ~(1 << 68 | 1 << 69 | 1 << 70)
+        return out + [extra]
+    else:
+        raise ValueError(kind)
+    for i in range(at, len(out)):
+        out[i] &= ~(1 << 70)
+    return out
 
 
 # common sequences
@@ -478,8 +570,60 @@ def run_stall_grid():
     run.tables([a])
     run.slot(a, innovation=0.08, gaps=uniform_gaps(0.3, 6))
     run.slot(b, innovation=0.15, gaps=uniform_gaps(0.5, 12))
+    framing(run)
     end(run)
     return run
+
+
+def re_number(cfg, sym, k):
+    return cfg.symbols().index(sym) * cfg.k + k
+
+
+def frame_error(run, seen=True):
+    """FRAME_ERR and its interrupt once the REs released so far have been taken."""
+    run.op(OP_WAIT_GRID, 0, len(run.grid))
+    run.wait_ns(40)
+    run.read(m.REG_STATUS, m.ST_FRAME_ERR if seen else 0, m.ST_FRAME_ERR)
+    run.irq(int(seen))
+    if seen:
+        run.write(m.REG_STATUS, m.ST_FRAME_ERR)
+        run.read(m.REG_STATUS, 0, m.ST_FRAME_ERR)
+        run.irq(0)
+
+
+def framing(run):
+    """Broken slots completed with zero REs or dropped, each followed by a good slot."""
+    cfg = run.config(10, [1, 4, 7, 10], 12, 1, 18, delay_class=2, table=1, iir_shift=1)
+    k = cfg.k
+    run.tables([cfg])
+    run.write(m.REG_IRQ_EN, m.ST_FRAME_ERR)
+    run.slot(cfg, innovation=0.05)
+    frame_error(run, seen=False)
+
+    # grid_last in the middle of data symbol 5; the rest of the slot still comes and is dropped
+    run.slot(cfg, innovation=0.05, commit=False, fault=("last", re_number(cfg, 5, k // 2 + 1)))
+    frame_error(run)
+    run.slot(cfg, innovation=0.05, commit=False)
+    frame_error(run, seen=False)
+
+    # the next grid_first in the middle of DMRS symbol 7, which stays to open that slot
+    run.slot(cfg, innovation=0.05, commit=False, fault=("first", re_number(cfg, 7, k // 3)))
+    run.slot(cfg, innovation=0.05, commit=False)
+    frame_error(run)
+
+    # a wrong grid_sym at the first RE of the last DMRS symbol pads the extrapolation span too
+    run.slot(cfg, innovation=0.05, commit=False, fault=("sym", re_number(cfg, 10, 0)))
+    frame_error(run)
+
+    # a first RE that names the wrong symbol drops the slot
+    run.slot(cfg, innovation=0.05, commit=False, fault=("sym", 0))
+    frame_error(run)
+
+    # an RE between slots
+    run.slot(cfg, innovation=0.05, commit=False, fault=("stray", None))
+    frame_error(run)
+    run.slot(cfg, innovation=0.05, commit=False)
+    frame_error(run, seen=False)
 
 
 def run_mods():
@@ -519,8 +663,21 @@ def run_patterns():
     run.slot(d, innovation=0.25, delay_spread=0.02)
     run.slot(e, innovation=0.02, delay_spread=0.002)
     run.slot(f, innovation=0.1, delay_spread=0.02)
+    span_meets_drain_end(run)
     end(run)
     return run
+
+
+def span_meets_drain_end(run):
+    """DMRS at 0, 3 and 5: the descriptors of span 1 and of the extrapolation span reach the grid
+    buffer around the cycle in which its read sequencer issues the last pairs of span 0. A pause
+    before the last comb pair of symbol 5 moves them by one cycle per slot, so in some slot span 1
+    is queued in that very cycle and the extrapolation span comes in the next."""
+    cfg = run.config(10, [0, 3, 5], 7, 1, 18, delay_class=0, table=6, iir_shift=2)
+    run.tables([cfg])
+    last = re_number(cfg, 5, cfg.k - 2)
+    for pause in range(PAUSES):
+        run.slot(cfg, innovation=0.05, commit=pause == 0, pause=(last, pause))
 
 
 def run_rate():
@@ -565,6 +722,21 @@ def run_rate():
     switch_rate(run, True, run.slot_ends[-1], run.slot_ends[-1], run.beat_ends[-1])
     run.wait_ns(20)
     run.slot(open_end, innovation=0.08, commit=False)
+    finish_switch(run, exact=True)
+
+    # A request while the next slot waits at its first RE for an H store location, which the
+    # decoder stall keeps busy. The two REs already buffered must stay there until the switch.
+    waiting = run.config(10, [1, 3, 5, 7], 8, 1, 18, delay_class=1, table=2, iir_shift=2)
+    run.tables([waiting])
+    run.op(OP_WAIT_BEATS, 0, run.beat_ends[-1])
+    run.op(OP_READY, 0, READY_LOW)
+    run.slot(waiting, innovation=0.05, untimed=True)
+    run.slot(waiting, innovation=0.07, commit=False)
+    run.op(OP_WAIT_STALL, 0, 300, run.slot_ends[-1])
+    run.read(m.REG_STATUS, 0, m.ST_RATE_BUSY)
+    switch_rate(run, False, run.slot_ends[-2], run.slot_ends[-2] + 2, run.beat_ends[-2])
+    run.wait_ns(100)
+    run.op(OP_READY, 0, READY_HIGH)
     finish_switch(run, exact=True)
 
     end(run)
@@ -750,6 +922,9 @@ def run_reset_core():
     run.core.reset()
     run.poll(m.REG_STATUS, 0, m.ST_CORE_RESET)
     run.read(m.REG_STATUS, 0, m.ST_CFG_PENDING)
+    # a whole slot before the next commit is dropped, and is no framing error
+    run.slot(late, innovation=0.05, commit=False, fault=("unconfigured", 0))
+    frame_error(run, seen=False)
     run.slot(copy.deepcopy(late), innovation=0.05)
     run.poll(m.REG_STATUS, m.ST_CFG_TAKEN, m.ST_CFG_TAKEN | m.ST_CFG_PENDING)
     end(run)
