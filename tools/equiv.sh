@@ -11,7 +11,35 @@ shift 3
 top=agusan_slrx
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${EQUIV_THREADS:-4}
-budget=${EQUIV_BUDGET_S:-3600}
+budget=${EQUIV_BUDGET_S:-1200}
+
+# QN flip-flops restated with the sampled D as their state
+# The kit's model stores the complement (IQN), so eqcheck could pair none of the 14,000 registers
+# with those of the RTL. The pins behave as before, and cells with clear or preset keep the kit's model.
+for vt in LVT RVT SLVT; do
+    python3 - "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib" "$run_dir/in/seq_${vt}.lib" <<'PY'
+import re
+import sys
+
+states = {'"!D"': '"D"', '"(!D * !SE) + (!D * !SI) + (SE * !SI)"': '"(D * !SE) + (SI * SE)"'}
+
+
+def restate(match):
+    body = match.group(1)
+    if "clear" in body or "preset" in body:
+        return match.group(0)
+    state = re.search(r'next_state : ("[^"]*");', body).group(1)
+    if state not in states:
+        sys.exit("equiv: unknown next_state " + state + " in " + sys.argv[1])
+    return "ff (IQNN,IQN) {" + body.replace(state, states[state]) + "}"
+
+
+text, count = re.subn(r"ff \(IQN,IQNN\) \{([^}]*)\}", restate, open(sys.argv[1]).read())
+if count != 15:
+    sys.exit("equiv: %d QN flip-flops in %s, 15 expected" % (count, sys.argv[1]))
+open(sys.argv[2], "w").write(text)
+PY
+done
 
 # every library of the netlist, macros last
 libs=()
@@ -20,7 +48,7 @@ for vt in LVT RVT SLVT; do
         [ $group = INVBUF ] && date=220122 || date=211120
         libs+=("$lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz")
     done
-    libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+    libs+=("$run_dir/in/seq_${vt}.lib")
 done
 macros=("$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram_256x64.lib" "$lib_dir/fakeram7_128x64.lib")
 libs+=("${macros[@]}")
@@ -62,9 +90,20 @@ sed -e "s|@TOP@|$top|" -e "s|@LIBS@|${lib_list%, }|" -e "s|@STAGES@|$stages|" \
 
 # only exit 0 is a proof
 cd "$run_dir"
+rm -f report.json
 start=$(date +%s)
 status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 grep -v "search is at work" eqcheck.out | grep -E "Verdict|diagnosis" || true
+python3 - report.json <<'PY' || true
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+points = [design["compare_points"]["collected"] for design in report["designs"]]
+print("equiv: %s, compare points %d golden, %d netlist, %d compared, %.0f s, %d MB"
+      % (report["verdict"], points[0], points[1], report["comparison"]["compare_points_compared"],
+         report["resources"]["wall_s"], report["resources"]["peak_rss_mb"]))
+PY
 echo "equiv: $netlist, exit $status after $(( $(date +%s) - start )) s"
 exit $status
