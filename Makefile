@@ -180,10 +180,16 @@ check-slack: $(BUILD)/place/timing.txt
 check-scan: $(PLACED_DB)
 	SIM="$(SIM)" tests/scan/run.sh $(BUILD)/place/placed.v $(BUILD)/place/scan_chains.map $(BUILD)/scan
 
-# netlist against the RTL, and the netlist simulations (four-state after reset; rate switches)
-equiv: $(NETLIST) $(PLACED_DB)
-	tools/equiv.sh $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv/synth $(RTL)
-	tools/equiv.sh $(PLACED_DB) $(BUILD)/synth/stages $(BUILD)/equiv/place $(RTL)
+# the final netlist against the RTL; only a proof passes
+equiv: $(FINAL_DEF)
+	EQUIV_THREADS=$(THREADS) tools/equiv.sh $(BUILD)/final/$(TOP).v $(BUILD)/synth/stages $(BUILD)/equiv/final $(RTL)
+
+# the synthesized and placed netlists against the RTL
+equiv-early: $(NETLIST) $(PLACED_DB)
+	EQUIV_THREADS=$(THREADS) tools/equiv.sh $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv/synth $(RTL)
+	EQUIV_THREADS=$(THREADS) tools/equiv.sh $(PLACED_DB) $(BUILD)/synth/stages $(BUILD)/equiv/place $(RTL)
+
+# the netlist simulations (four-state after reset; rate switches)
 
 netsim: $(NETLIST) $(PLACED_DB)
 	tools/netsim.sh $(NETLIST) $(BUILD)/netsim/synth stall_grid rate_open
@@ -207,16 +213,16 @@ modeswitch-final: $(FINAL_DEF)
 	tools/modeswitch.sh $(BUILD)/final/$(TOP).v $(BUILD)/modeswitch/final
 
 # what CI runs on every landing
-.PHONY: ci check-slack test check-scan equiv netsim modeswitch signoff-layout
+.PHONY: ci check-slack test check-scan equiv equiv-early netsim modeswitch signoff-layout
 test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	python3 -m pytest -q tests/test_model.py
 	tests/check_cases.sh
 	tests/units/run.sh $(BUILD)/units
 
 ci: test
 	$(MAKE) place check check-slack check-scan netsim modeswitch early
-	$(MAKE) final check-layout final-sims signoff-layout
+	$(MAKE) final check-layout equiv final-sims signoff-layout
 
 # sign-off's layout and timing checks on the final layout: illegal macros, open supplies, unrouted
 # nets, unconstrained ends, exceptions that match nothing and negative slack fail unless pending

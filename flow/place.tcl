@@ -35,6 +35,10 @@ write_db $build/3_1_global.odb
 # scan chains by place
 source flow/scan_stitch.tcl
 
+# each port gets its own buffer, which the later repairs keep
+buffer_ports -inputs -outputs
+set_opt_config -keep_port_buffers 1
+
 # electrical and setup repair, then legalization
 # Repair keeps each cell's threshold voltage. Free swaps had doubled the SLVT share to 34% at
 # placement, over the 28% target, for 10 ps of fast-mode slack.
