@@ -39,6 +39,12 @@ source flow/scan_stitch.tcl
 buffer_ports -inputs -outputs
 set_opt_config -keep_port_buffers 1
 
+# scan_out is constant under the functional modes' case analysis, so buffer_ports passes it by
+foreach port [get_ports scan_out*] {
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_out_buffer \
+        -net_name scan_out_net
+}
+
 # electrical and setup repair, then legalization
 # Repair keeps each cell's threshold voltage. Free swaps had doubled the SLVT share to 34% at
 # placement, over the 28% target, for 10 ps of fast-mode slack.
