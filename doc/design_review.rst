@@ -98,13 +98,16 @@ covers each one. Runs are those of the top-level testbench
      - SLVT clock buffers, the mux at the die centre, a trunk on M5 to
        M7.
      - own insertion and skew script, both modes, from the first clock
-       tree on
+       tree on; on the final layout's extraction 25.2 ps of skew and
+       351.2 ps (FAST) and 341.5 ps (SLOW) of insertion (make
+       check-layout, commit a643f4e)
    * - R11
      - minor
      - The drop was planned at the typical corner (21 mV at 0.70 V); the
        targets' corner is SS at 0.63 V, where 3% is 18.9 mV.
      - The drop is analysed at SS.
-     - signoff ir
+     - signoff ir: 1.22% on VDD and on VSS at SS on the routed layout of
+       commit a643f4e
    * - R12
      - minor
      - A weight or tap word comes from several 32-bit writes, so a
@@ -116,7 +119,9 @@ covers each one. Runs are those of the top-level testbench
      - The sequencer waited for idle before holding grid_ready, leaving
        cycles in which REs still entered.
      - Hold first, then wait for idle in clk_core, then switch.
-     - rate and rate_open (grid_valid high across the request)
+     - rate and rate_open (grid_valid high across the request; in rate,
+       also a request while the next slot's first DMRS RE waits for its
+       H-store location)
    * - S1
      - serious
      - A rate request that meets an open slot: part of a DMRS symbol is

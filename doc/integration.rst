@@ -71,7 +71,19 @@ with budgets counted from the mean clock arrival at the port registers:
 
 The clk_core tree is built for at most 380 ps of insertion from either PLL
 pin, to balance with the neighbours. Every port is characterized with a
-BUFx4 driver and a 5 fF load.
+BUFx4 driver and a 5 fF load, and every port has its own buffer inside the
+block.
+
+Hand-off views
+--------------
+
+``make views`` writes the routed database's DEF and GDS, an abstract LEF,
+a Liberty model of the block for each mode (FAST, SLOW, SHIFT) at SS and at
+FF, the netlist, the SPEF of the final extraction and the constraints of
+each mode as the layout tool reads them. Each Liberty model is written in
+a session of its own, with one mode and one corner loaded, and without the
+driving cell of the constraints, which would otherwise count into every
+arc.
 
 Resets and rate switches
 ------------------------
@@ -87,9 +99,9 @@ same slot boundary.
 Power
 -----
 
-The block's supply pins are its M7 straps (VDD and VSS). M5 and M6 straps
-and the M1 rails lie below, and every macro's M4 supply pins are joined by
-M5 straps over it. Macro power for analysis is 1.2 mW per 256x128, 0.7 mW
+The block's supply pins are its M7 straps (VDD and VSS), ten of each at a
+21.6 um pitch. M5 and M6 straps and the M1 and M2 rails lie below, and
+every macro's M4 supply pins are joined by M5 straps over it. Macro power for analysis is 1.2 mW per 256x128, 0.7 mW
 per 256x64 and 0.4 mW per 128x64 at 1.05 GHz. The drop limit of 3% per
 rail is the block's own share.
 

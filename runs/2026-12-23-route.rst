@@ -131,3 +131,7 @@ extracted parasitics, or a larger margin at global route. The SLVT share comes f
 swapping thresholds. The scan_clk net from its pin to the test muxes still carries two inverters
 that placement repair put in, while the net was data in fast mode. The clock report was run on the
 tree with placement parasitics, not on the routed layout. The scan chains are still not stitched.
+
+The extracted hold misses above were later traced to the final stage, which read its scenes after
+the extraction and so timed them without parasitics. Read in the right order, the same kind of
+layout meets hold (runs/2026-12-23-signoff.rst).

@@ -25,3 +25,7 @@ ci-c79517e,c79517e,place,shift,738.6,0.0,34.2,,,45746,CI on a clean clone
 2026-12-23-route,aa78d1dcc74a,final,fast,6.3,0.0,-26.6,,0,46235,extracted; hold -26.6 at FF; SLVT 36.8% of cells
 2026-12-23-route,aa78d1dcc74a,final,slow,523.3,0.0,-36.8,,0,46235,extracted; hold -36.8 at SS
 2026-12-23-route,aa78d1dcc74a,final,shift,523.3,0.0,-39.6,,0,46235,extracted; hold -39.6 at SS and -28.5 at FF
+signoff-256a621,1fd2598,final,fast,21.8,0.0,7.9,,,47325,whole sign-off; failed ir (3.42%) electrical (112 ports unbuffered) drc (V1.S.3 M4.S.2 M4.W.5)
+signoff-a643f4e,1fd2598,final,fast,11.5,0.0,11.5,,279,47289,whole sign-off; setup SS; hold worst of SS and FF; drop 1.22%; SLVT 17.4%; skew 25.2 ps
+signoff-a643f4e,1fd2598,final,slow,527.6,0.0,11.5,,279,47289,whole sign-off; only drc fails (M4.S.2 247 and M4.W.5 32 markers in 146 of 726 windows)
+signoff-a643f4e,1fd2598,final,shift,527.6,0.0,11.5,,279,47289,whole sign-off
