@@ -93,7 +93,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make ci` | what CI runs: `make test`, placement and its checks, then the final layout, `check-layout`, `equiv`, the final-netlist runs and `signoff-layout` |
 
 The test command is `make ci`. The whole sign-off run is
-`signoff run signoff/agusan_slrx.toml` (about 75 minutes at `-j 8` and up
+`signoff run signoff/agusan_slrx.toml` (about 55 minutes at `-j 8` and up
 to 30 GB). A stage reruns only when its inputs' content changes. build/
 may be a link to a cache folder.
 
