@@ -20,7 +20,7 @@ ECO_DB := $(BUILD)/eco/5_3_eco.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
 .PHONY: all synth floorplan place cts clock route eco final check check-layout views early FORCE
-all: final
+all: views $(BUILD)/final/clock.txt
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
