@@ -1,7 +1,7 @@
 # Agusan-SLRX block limits, from the block implementation specification
 kind = "block"
 kit = "asap7"
-cells = 170000                       # twice the planned 85,000 at two lanes
+cells = 85000                        # planned size; the size check allows 1.5 times
 
 [limits]
 ir_drop_pct = 3                      # static drop per rail
@@ -111,3 +111,9 @@ min = 0.98
 [[goal]]
 figure = "bench_span_cycles"
 max = 9366
+
+# outline at RTL freeze: 3:2, 63% utilization of the frozen netlist's 12,082 um2 of cells
+# and 31,621 um2 of macros (core 69,370 um2), with a margin of four rows
+[[goal]]
+figure = "die_area_um2"
+max = 70600

@@ -38,6 +38,7 @@ is in [runs/2026-12-23-signoff.rst](runs/2026-12-23-signoff.rst).
 | Static IR drop at SS | 3% per rail | 1.22% on VDD, 1.22% on VSS | sign-off ir |
 | Utilization | 63% planned | 63.0% planned, 67% placed, 68% routed | check-layout |
 | Outline | 3:2, long edge west | 216.9 x 325.4 um | check-layout |
+| Die area | at most 70,600 um2 | 70,557 um2 | sign-off goals |
 | Pins | grid and LLR west in order, the rest north | as planned | check-layout |
 | Routing layers | M1 to M7 | M1 to M7 | sign-off routing |
 | Router violations | none | 0 | check-layout |
@@ -45,7 +46,7 @@ is in [runs/2026-12-23-signoff.rst](runs/2026-12-23-signoff.rst).
 | Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | sign-off bench |
 | Span of 5,088 REs | at most 9,366 cycles | 5,087 cycles | sign-off bench |
 | REs per lane per cycle | at least 0.98 | 1.000 | sign-off goals |
-| Cells (planned 85,000) | under about 110,000 synthesized | 93,802 | sign-off size |
+| Cells (planned 85,000) | at most 1.5 times the plan, 127,500 synthesized | 93,802 | sign-off size |
 | Coverage | 90% lines and branches | 99.0% and 97.6% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 | Equivalence, final netlist to RTL | proof | proved (3,509 compare points) | `make equiv` |
@@ -65,7 +66,7 @@ constraints, exceptions, equivalence, RTL match, gate-level simulation,
 crossings, structure, placement, macros, grid, routing, LVS, power and
 IR drop in every mode at both corners.
 
-Open: the kit DRC deck finds 279 markers of two M4 rules (M4.S.2, M4.W.5) in its sample of 146 of the 726 windows, beside the pin access of the weight memories and at short M4 pieces of via stacks; the router's own check of the same layout finds none. This is the one check that fails in the whole sign-off run, so the layout is not yet clean. The four surviving mutants are argued unobservable at the ports, or caught only by the rate sequencer's unit bench (runs/2026-12-23-signoff.rst). The locked cell limit states twice 85,000 cells as its plan, and the project holds itself to 110,000 (pending as limits-cells). signoff/pending lists every open item with its figure. The
+Open: the kit DRC deck finds 279 markers of two M4 rules (M4.S.2, M4.W.5) in its sample of 146 of the 726 windows, beside the pin access of the weight memories and at short M4 pieces of via stacks; the router's own check of the same layout finds none. This is the one check that fails in the whole sign-off run, so the layout is not yet clean. The four surviving mutants are argued unobservable at the ports, or caught only by the rate sequencer's unit bench (runs/2026-12-23-signoff.rst). signoff/pending lists every open item with its figure. The
 design is not signed off.
 
 N_LANES is 1. The first synthesis gave 130,098 cells at two lanes, over
