@@ -1,4 +1,5 @@
 include tools/tools.mk
+SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
@@ -19,7 +20,7 @@ ROUTED_DB := $(BUILD)/route/5_2_route.odb
 ECO_DB := $(BUILD)/eco/5_3_eco.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
-.PHONY: all synth floorplan place cts clock route eco final check check-layout views early FORCE
+.PHONY: all synth floorplan place cts clock route eco final check check-layout views early signoff FORCE
 all: views $(BUILD)/final/clock.txt
 
 synth: $(NETLIST)
@@ -170,7 +171,7 @@ views: $(BUILD)/final/$(TOP).gds
 
 # constraints and taps before routing
 early: $(PLACED_DB)
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early
 
 # negative slack of the placed design must stand in signoff/pending
 check-slack: $(BUILD)/place/timing.txt
@@ -229,3 +230,22 @@ ci: test
 signoff-layout: $(FINAL_DEF)
 	signoff run signoff/$(TOP).toml --only placement,macros,grid,routing,constrained,exceptions,sdc,slack \
 	    --out $(BUILD)/signoff/layout
+
+# The whole sign-off of the final layout, recorded in runs/signoff.csv, then the project's own checks
+# on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF PASS and
+# every own check passes.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_OWN := check-layout check-scan-final netsim-final modeswitch-final equiv
+signoff: all
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/own.txt
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff/run.log; \
+	    echo "sign-off exit $${PIPESTATUS[0]}" >> $(BUILD)/signoff/own.txt
+	@for step in $(SIGNOFF_OWN); do \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then echo "$$step pass"; \
+	    else echo "$$step FAIL (see $(BUILD)/signoff/$$step.log)"; fi >> $(BUILD)/signoff/own.txt; \
+	done
+	@cat $(BUILD)/signoff/own.txt
+	@tail -1 $(BUILD)/signoff/run.log | grep -q "^SIGNOFF PASS " || { echo "signoff: the verdict is not SIGNOFF PASS"; exit 1; }
+	@! grep -q -e FAIL -e "exit [^0]" $(BUILD)/signoff/own.txt || { echo "signoff: a step failed"; exit 1; }
+	@echo "signoff: SIGNOFF PASS and every own check passed"
