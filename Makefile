@@ -122,8 +122,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha
 	grep -E "^(timing|eco)" $(@D)/eco.log
 
 # fill, supplies, extracted timing, DEF, netlist, GDS and picture
-FINAL_INPUTS := $(SDC) flow/settings.tcl flow/read.tcl flow/timing.tcl flow/scenes.tcl flow/final.tcl flow/gds.py \
-                flow/picture.tcl
+FINAL_INPUTS := $(SDC) flow/settings.tcl flow/read.tcl flow/timing.tcl flow/scenes.tcl flow/final.tcl
 $(BUILD)/final/inputs.sha: FORCE $(ECO_DB)
 	$(call stamp,$(ECO_DB) $(FINAL_INPUTS),$(PNR))
 
@@ -132,7 +131,11 @@ $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	    || { tail -20 $(@D)/final.log; exit 1; }
 	grep -E "^(timing|final)" $(@D)/final.log
 
-$(BUILD)/final/$(TOP).gds: $(FINAL_DEF)
+GDS_INPUTS := flow/gds.py flow/picture.tcl
+$(BUILD)/final/gds.sha: FORCE $(FINAL_DEF)
+	$(call stamp,$(FINAL_DEF) $(GDS_INPUTS),$(PYTHON_EXE))
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds.sha
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	FINAL_DEF=$(FINAL_DEF) IMAGE=$(@D)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 	    > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }

@@ -20,8 +20,22 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Cells take their drawn layout from the kit's GDS. The SRAMs have none and stay as their LEF
-# abstracts, which sign-off treats as black boxes.
+# The SRAMs have no layout. The LEF reader draws their abstracts (signal pins, and the supply pins
+# that run as M4 straps across the array), which are no layout of theirs: in all three memories a
+# strap starts 24 nm from the signal pin on its track, and an unread output pin is a lone 24 nm
+# square, so the deck read the abstracts as M4 end-to-end spacing (M4.S.2) and width (M4.W.5)
+# faults of the block. Each SRAM stays an empty cell of its name, a black box, whose pins sign-off
+# draws and checks against the block's own metal.
+def is_sram(cell):
+    return cell.name.startswith(("fakeram_", "fakeram7_"))
+
+
+for cell in layout.each_cell():
+    if is_sram(cell):
+        cell.clear_shapes()
+        cell.clear_insts()
+
+# Cells take their drawn layout from the kit's GDS.
 for vt in ("R", "L", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
 
@@ -31,11 +45,14 @@ for cell in list(layout.top_cells()):
         cell.prune_cell()
 
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
-missing = [name for name in empty if not name.startswith("fakeram")]
+missing = [name for name in empty if not is_sram(layout.cell(name))]
+srams = sorted({cell.name for cell in layout.each_cell() if is_sram(cell)})
+if srams != sorted(name for name in empty if is_sram(layout.cell(name))):
+    sys.exit(f"gds: SRAM cells with shapes left: {srams}")
 if missing:
     sys.exit(f"gds: {len(missing)} cells without layout, first {missing[:5]}")
 if len(layout.top_cells()) != 1:
     sys.exit(f"gds: {len(layout.top_cells())} top cells after the merge")
 
 layout.write(gds_file)
-print(f"gds: {top.name} with {layout.cells()} cells written to {gds_file}, {len(empty)} SRAM abstracts without layout")
+print(f"gds: {top.name} with {layout.cells()} cells written to {gds_file}, {len(empty)} SRAM cells without layout")
