@@ -85,6 +85,14 @@ a session of its own, with one mode and one corner loaded, and without the
 driving cell of the constraints, which would otherwise count into every
 arc.
 
+In the GDS each of the 26 SRAMs is an empty cell named after its macro
+(fakeram_256x128, fakeram_256x64, fakeram7_128x64), placed as in the DEF:
+the memories have no layout of their own here, and the chip's assembly
+puts the memory layout in those cells. Their LEF abstracts are not drawn
+into the GDS, since their M4 supply straps start 24 nm from the signal
+pin on the same track, which the kit's DRC deck refuses (M4 end-to-end
+spacing, 40 nm) and which is the memory's matter, not the block's.
+
 Resets and rate switches
 ------------------------
 

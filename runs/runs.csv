@@ -29,3 +29,17 @@ signoff-256a621,1fd2598,final,fast,21.8,0.0,7.9,,,47325,whole sign-off; failed i
 signoff-a643f4e,1fd2598,final,fast,11.5,0.0,11.5,,279,47289,whole sign-off; setup SS; hold worst of SS and FF; drop 1.22%; SLVT 17.4%; skew 25.2 ps
 signoff-a643f4e,1fd2598,final,slow,527.6,0.0,11.5,,279,47289,whole sign-off; only drc fails (M4.S.2 247 and M4.W.5 32 markers in 146 of 726 windows)
 signoff-a643f4e,1fd2598,final,shift,527.6,0.0,11.5,,279,47289,whole sign-off
+drc-9904b85,1fd2598,final,,,,,,279,,sign-off drc alone; default draw of 146 windows; M4.S.2 247 and M4.W.5 32 all inside SRAM outlines (LEF abstracts drawn in the GDS)
+drc-1f09855,1fd2598,final,,,,,,0,,sign-off drc and lvs on the same DEF; SRAMs streamed as empty black-box cells; lvs passes
+signoff-1f09855,1fd2598,final,fast,11.5,0.0,11.5,,0,47289,make signoff on a clean clone; SIGNOFF PASS; setup SS; hold worst of SS and FF; FF setup +346.3
+signoff-1f09855,1fd2598,final,slow,527.6,0.0,11.5,,0,47289,make signoff on a clean clone; SIGNOFF PASS; FF setup +682.9
+signoff-1f09855,1fd2598,final,shift,527.6,0.0,11.5,,0,47289,make signoff on a clean clone; every own check passed
+drc-seed1,1fd2598,final,,,,,,0,,sign-off drc --seed 1 on the layout of signoff-1f09855; 146 windows; no judged marker
+drc-seed2,1fd2598,final,,,,,,0,,sign-off drc --seed 2 on the layout of signoff-1f09855; 146 windows; no judged marker
+drc-seed3,1fd2598,final,,,,,,0,,sign-off drc --seed 3 on the layout of signoff-1f09855; 146 windows; no judged marker
+drc-seed4,1fd2598,final,,,,,,0,,sign-off drc --seed 4 on the layout of signoff-1f09855; 146 windows; no judged marker
+drc-seed5,1fd2598,final,,,,,,0,,sign-off drc --seed 5 on the layout of signoff-1f09855; 146 windows; no judged marker
+drc-seed6,1fd2598,final,,,,,,0,,sign-off drc --seed 6 on the layout of signoff-1f09855; 146 windows; no judged marker
+drc-seed7,1fd2598,final,,,,,,0,,sign-off drc --seed 7 on the layout of signoff-1f09855; 146 windows; no judged marker
+drc-seed8,1fd2598,final,,,,,,0,,sign-off drc --seed 8 on the layout of signoff-1f09855; 146 windows; no judged marker
+drc-draws,1fd2598,final,,,,,,0,,default draw and seeds 1 to 8 together: 368 distinct windows of 726 (runs/drc_windows.py)

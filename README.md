@@ -15,22 +15,24 @@ once scan, clock trees and repair are in.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of commit a643f4e (grid buffer north, H
+The picture is the routed layout of commit 1f09855 (grid buffer north, H
 store south, weight and tap memories east, grid and LLR pins on the west
-edge).
+edge). Its routed database is the one of commit a643f4e: only the GDS
+writer changed since.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff-a643f4e` of the routed layout
-of commit a643f4e, at SS for setup and at SS and FF for hold, on
-parasitics that sign-off extracts itself, and from the project's own
-layout checks on the same layout (`make check-layout`). The report excerpt
-is in [runs/2026-12-23-signoff.rst](runs/2026-12-23-signoff.rst).
+Figures are from the run `signoff-1f09855`: `make signoff` on a clean clone
+of commit 1f09855, which built every stage to GDS, ran the whole sign-off
+(at SS for setup and at SS and FF for hold, on parasitics that sign-off
+extracts itself) and then the project's own checks on the same layout. The
+report excerpts and the before-and-after table are in
+[runs/2026-12-23-closure.rst](runs/2026-12-23-closure.rst).
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup, fast mode | WNS 0 | +11.5 ps, TNS 0 | sign-off slack |
-| Setup, slow and shift modes | WNS 0 | +527.6 ps, TNS 0 | sign-off slack |
+| Setup, fast mode, SS / FF | WNS 0 | +11.5 ps / +346.3 ps, TNS 0 | sign-off slack |
+| Setup, slow and shift modes, SS / FF | WNS 0 | +527.6 ps / +682.9 ps, TNS 0 | sign-off slack |
 | Hold, every mode, SS / FF | WNS 0 | +28.9 ps / +11.5 ps | sign-off slack |
 | clk_core skew at SS | 60 ps | 25.2 ps in both modes | check-layout |
 | Insertion delay from the PLL pin at SS | 380 ps | 351.2 ps (clk_fast), 341.5 ps (clk_slow) | check-layout |
@@ -42,16 +44,17 @@ is in [runs/2026-12-23-signoff.rst](runs/2026-12-23-signoff.rst).
 | Pins | grid and LLR west in order, the rest north | as planned | check-layout |
 | Routing layers | M1 to M7 | M1 to M7 | sign-off routing |
 | Router violations | none | 0 | check-layout |
-| Kit DRC | clean | fails: 247 M4 end-spacing and 32 M4 width markers in the sampled windows (pending) | sign-off drc |
+| Kit DRC | clean | 0 markers of the judged rules in the default draw of 146 windows, and in draws 1 to 8 (368 distinct windows of 726 in all) | sign-off drc |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, none open | `make signoff` |
 | Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | sign-off bench |
 | Span of 5,088 REs | at most 9,366 cycles | 5,087 cycles | sign-off bench |
 | REs per lane per cycle | at least 0.98 | 1.000 | sign-off goals |
-| Cells (planned 85,000) | at most 1.5 times the plan, 127,500 synthesized | 93,802 | sign-off size |
+| Cells (planned 85,000) | at most 1.5 times the plan, 127,500 synthesized | 93,802 (93,655 without buffers and ties, as sign-off counts) | sign-off size |
 | Coverage | 90% lines and branches | 99.0% and 97.6% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off mutants |
 | Equivalence, final netlist to RTL | proof | proved (3,509 compare points) | `make equiv` |
 | clk_core phases at rate switches | at least 476 ps | 476 ps over 8 switches, LLRs bit-exact | mode-switch run, final netlist |
-| Control outputs after reset | never unknown | 0 unknown in 58,111 samples | four-state run, final netlist |
+| Control outputs after reset | never unknown | 0 unknown in 95,829 and 44,705 samples (two runs) | four-state run, final netlist |
 | Scan chains | 16, hclk apart | 29,184 bits shifted, none wrong | scan shift, final netlist |
 
 ## Status
@@ -60,14 +63,25 @@ Closed: the specification and interface specification, the reference
 model, the RTL (frozen at commit 1fd2598, see the specification), the
 testbench with twelve bit-exact runs, the constraints of all three modes,
 and the flow from synthesis through scan, placement, clock tree, routing,
-repair on extracted parasitics, fill and GDS, with the hand-off views. On
-the one routed layout, sign-off passes setup, hold, clocks, electrical,
+repair on extracted parasitics, fill and GDS, with the hand-off views.
+`make signoff` on a clean clone of commit 1f09855 ended in SIGNOFF PASS:
+on the one routed layout, sign-off passes setup, hold, clocks, electrical,
 constraints, exceptions, equivalence, RTL match, gate-level simulation,
-crossings, structure, placement, macros, grid, routing, LVS, power and
-IR drop in every mode at both corners.
+crossings, structure, placement, macros, grid, routing, DRC, LVS, power
+and IR drop in every mode at every corner, and every own check passed on
+the same layout (check-layout, scan shift, four-state and mode-switch runs,
+equivalence proof). signoff/pending is empty. The block is signed off.
 
-Open: the kit DRC deck finds 279 markers of two M4 rules (M4.S.2, M4.W.5) in its sample of 146 of the 726 windows, beside the pin access of the weight memories and at short M4 pieces of via stacks; the router's own check of the same layout finds none. This is the one check that fails in the whole sign-off run, so the layout is not yet clean. The four surviving mutants are argued unobservable at the ports, or caught only by the rate sequencer's unit bench (runs/2026-12-23-signoff.rst). signoff/pending lists every open item with its figure. The
-design is not signed off.
+Limits of that verdict, stated plainly: the DRC deck runs on sampled
+windows, and the nine draws run on this layout cover 368 of the die's 726
+(runs/2026-12-23-closure.rst); the other windows were not checked.
+Sign-off's own RTL match proves all but 1,559 of its 46,672 compare points
+and covers those by 20,000 random cycles; the project's equivalence proof
+of the final netlist is complete (exit 0, 3,509 compare points), both with
+scan_en held at 0. The SRAMs are black boxes with typical timing views and
+the specification's power figures. Four mutants survive the bench: they are
+argued unobservable at the ports, or caught only by the rate sequencer's
+unit bench (runs/2026-12-23-signoff.rst).
 
 N_LANES is 1. The first synthesis gave 130,098 cells at two lanes, over
 the about 110,000 cells that one level can be signed off at on this
@@ -91,11 +105,12 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make equiv`, `make equiv-early` | the final netlist against the RTL; the synthesized and placed netlists |
 | `make views` | hand-off views under build/views: GDS, DEF, LEF, Liberty for each mode and corner, netlist, SPEF, SDC |
 | `make signoff-layout` | sign-off's layout and timing checks on the final layout |
+| `make signoff` | every stage to GDS and the views, the whole sign-off (recorded in runs/signoff.csv), then check-layout, the final-netlist runs and the equivalence proof on the same layout; fails unless SIGNOFF PASS and every own check passes |
 | `make ci` | what CI runs: `make test`, placement and its checks, then the final layout, `check-layout`, `equiv`, the final-netlist runs and `signoff-layout` |
 
-The test command is `make ci`. The whole sign-off run is
-`signoff run signoff/agusan_slrx.toml` (about 55 minutes at `-j 8` and up
-to 30 GB). A stage reruns only when its inputs' content changes. build/
+The test command is `make ci`. The whole sign-off is `make signoff`
+(65 minutes from a clean clone: the flow on 8 threads, 18 minutes, then sign-off at `-j 7`;
+sign-off needs up to 30 GB). A stage reruns only when its inputs' content changes. build/
 may be a link to a cache folder.
 
 ## Documents
