@@ -12,7 +12,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
 }
 read_def $def_file
 
-# cells, macros and the clock nets over the routing, small enough for the documents
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible true
-save_image -width 360 $image
+# macros, standard cells and the clock tree, without signal and supply routes; the display
+# controls go with save_image, since the viewer's own settings need the graphical mode
+save_image -width 1000 \
+    -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Reset false} -display_option {Nets/Scan false} -display_option {{Nets/Tie off} false} \
+    -display_option {{Instances/Physical/Fill cell} false} -display_option {Instances/Physical/Welltap false} \
+    $image

@@ -15,10 +15,11 @@ once scan, clock trees and repair are in.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of commit 1f09855 (grid buffer north, H
-store south, weight and tap memories east, grid and LLR pins on the west
-edge). Its routed database is the one of commit a643f4e: only the GDS
-writer changed since.
+The picture shows the floorplan of the routed layout of commit 1f09855:
+the grid buffer's ten memories north, the H store's ten south, the weight
+and tap memories east, standard cells grey and the clock tree in colour,
+with signal and supply routes left out. The grid and LLR pins are on the
+west edge, and the clock and bus pins on the north edge.
 
 ## Targets and results
 
