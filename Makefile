@@ -223,10 +223,12 @@ test:
 	python3 -m pytest -q tests/test_model.py
 	tests/check_cases.sh
 	tests/units/run.sh $(BUILD)/units
+	$(MAKE) pin-tables-check
 
 ci: test
 	$(MAKE) place check check-slack check-scan netsim modeswitch early
 	$(MAKE) final check-layout equiv final-sims signoff-layout
+	$(MAKE) pin-tables-check PINS_DEF=$(FINAL_DEF)
 
 # sign-off's layout and timing checks on the final layout: illegal macros, open supplies, unrouted
 # nets, unconstrained ends, exceptions that match nothing and negative slack fail unless pending
@@ -252,3 +254,10 @@ signoff: all
 	@tail -1 $(BUILD)/signoff/run.log | grep -q "^SIGNOFF PASS " || { echo "signoff: the verdict is not SIGNOFF PASS"; exit 1; }
 	@! grep -q -e FAIL -e "exit [^0]" $(BUILD)/signoff/own.txt || { echo "signoff: a step failed"; exit 1; }
 	@echo "signoff: SIGNOFF PASS and every own check passed"
+
+# the pin order tables of the interface specification against flow/pins.py, and against the pin
+# positions of a DEF when PINS_DEF names one
+INTERFACE_DOC ?= doc/interface.rst
+.PHONY: pin-tables-check
+pin-tables-check:
+	python3 doc/pin_tables.py --doc $(INTERFACE_DOC) $(if $(PINS_DEF),--def $(PINS_DEF))
