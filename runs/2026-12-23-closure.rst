@@ -169,10 +169,10 @@ extraction, so the timing is the same to the last digit where both were recorded
    * - Figure
      - Before
      - After
-   * - setup WNS fast SS / TT / FF
+   * - setup WNS (registers and output ports) fast SS / TT / FF
      - +11.5 ps / not recorded / not recorded
-     - +11.5 / +269.1 / +346.3 ps
-   * - setup WNS slow and shift SS / TT / FF
+     - +11.5 / +250.6 / +308.8 ps
+   * - setup WNS (registers and output ports) slow and shift SS / TT / FF
      - +527.6 ps / not recorded / not recorded
      - +527.6 / +628.7 / +682.9 ps
    * - setup TNS, every mode and corner

@@ -31,7 +31,7 @@ signoff-a643f4e,1fd2598,final,slow,527.6,0.0,11.5,,279,47289,whole sign-off; onl
 signoff-a643f4e,1fd2598,final,shift,527.6,0.0,11.5,,279,47289,whole sign-off
 drc-9904b85,1fd2598,final,,,,,,279,,sign-off drc alone; default draw of 146 windows; M4.S.2 247 and M4.W.5 32 all inside SRAM outlines (LEF abstracts drawn in the GDS)
 drc-1f09855,1fd2598,final,,,,,,0,,sign-off drc and lvs on the same DEF; SRAMs streamed as empty black-box cells; lvs passes
-signoff-1f09855,1fd2598,final,fast,11.5,0.0,11.5,,0,47289,make signoff on a clean clone; SIGNOFF PASS; setup SS; hold worst of SS and FF; FF setup +346.3
+signoff-1f09855,1fd2598,final,fast,11.5,0.0,11.5,,0,47289,make signoff on a clean clone; SIGNOFF PASS; setup SS; hold worst of SS and FF; FF setup +308.8
 signoff-1f09855,1fd2598,final,slow,527.6,0.0,11.5,,0,47289,make signoff on a clean clone; SIGNOFF PASS; FF setup +682.9
 signoff-1f09855,1fd2598,final,shift,527.6,0.0,11.5,,0,47289,make signoff on a clean clone; every own check passed
 drc-seed1,1fd2598,final,,,,,,0,,sign-off drc --seed 1 on the layout of signoff-1f09855; 146 windows; no judged marker

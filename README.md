@@ -32,7 +32,7 @@ report excerpts and the before-and-after table are in
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
-| Setup, fast mode, SS / FF | WNS 0 | +11.5 ps / +346.3 ps, TNS 0 | sign-off slack |
+| Setup, fast mode, SS / FF | WNS 0 | +11.5 ps / +308.8 ps, TNS 0 | sign-off slack |
 | Setup, slow and shift modes, SS / FF | WNS 0 | +527.6 ps / +682.9 ps, TNS 0 | sign-off slack |
 | Hold, every mode, SS / FF | WNS 0 | +28.9 ps / +11.5 ps | sign-off slack |
 | clk_core skew at SS | 60 ps | 25.2 ps in both modes | check-layout |
