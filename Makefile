@@ -216,6 +216,43 @@ netsim-final: $(FINAL_DEF)
 modeswitch-final: $(FINAL_DEF)
 	tools/modeswitch.sh $(BUILD)/final/$(TOP).v $(BUILD)/modeswitch/final
 
+# the rate switches again with delays from the final layout, at SS (late values) and FF (early values)
+.PHONY: sdf-final modeswitch-timed
+SDF_CORNERS := SS FF
+SDF_THREADS := 2
+TIMED_THREADS := 3
+sdf-final:
+	test -s $(BUILD)/final/6_final.odb -a -s $(BUILD)/final/$(TOP).spef
+	mkdir -p $(BUILD)/sdf
+	for corner in $(SDF_CORNERS); do \
+	    CORNER=$$corner SDF_THREADS=$(SDF_THREADS) FINAL_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef \
+	        SDF=$(BUILD)/sdf/$(TOP)_$$corner.sdf $(subst -threads $(THREADS),-threads $(SDF_THREADS),$(PNR)) flow/sdf.tcl > $(BUILD)/sdf/sdf_$$corner.log 2>&1 & \
+	done; wait
+	for corner in $(SDF_CORNERS); do \
+	    test -s $(BUILD)/sdf/$(TOP)_$$corner.sdf || { tail -20 $(BUILD)/sdf/sdf_$$corner.log; exit 1; }; \
+	    grep -c "INSTANCE u_clk_rst\\/u_clk_mux" $(BUILD)/sdf/$(TOP)_$$corner.sdf > /dev/null || exit 1; \
+	done
+
+modeswitch-timed: sdf-final
+	mkdir -p $(BUILD)/modeswitch
+	TIMEDSIM_THREADS=$(TIMED_THREADS) tools/timedsim.sh $(BUILD)/final/$(TOP).v $(BUILD)/sdf/$(TOP)_SS.sdf max \
+	    $(BUILD)/modeswitch/timed_SS rate > $(BUILD)/modeswitch/timed_SS.txt 2>&1 & ss=$$!; \
+	TIMEDSIM_THREADS=$(TIMED_THREADS) tools/timedsim.sh $(BUILD)/final/$(TOP).v $(BUILD)/sdf/$(TOP)_FF.sdf min \
+	    $(BUILD)/modeswitch/timed_FF rate > $(BUILD)/modeswitch/timed_FF.txt 2>&1 & ff=$$!; \
+	status=0; wait $$ss || status=1; wait $$ff || status=1; \
+	cat $(BUILD)/modeswitch/timed_SS.txt $(BUILD)/modeswitch/timed_FF.txt; exit $$status
+
+# reset pulses of 100 ns swept across the commit, store and rate handshakes, from a random start;
+# the final target takes the netlist as it stands and never rebuilds the layout
+.PHONY: resets resets-final
+resets:
+	tools/resetsim.sh rtl $(BUILD)/resets/rtl
+
+resets-final:
+	test -s $(BUILD)/final/$(TOP).v
+	tools/netsim.sh $(BUILD)/final/$(TOP).v $(BUILD)/resets/final-cases reset_core reset_bus reset_both
+	tools/resetsim.sh $(BUILD)/final/$(TOP).v $(BUILD)/resets/final
+
 # what CI runs on every landing
 .PHONY: ci check-slack test check-scan equiv equiv-early netsim modeswitch signoff-layout
 test:
