@@ -172,6 +172,51 @@ views: $(BUILD)/final/$(TOP).gds
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).def $(BUILD)/views/
 	ls $(BUILD)/views
 
+# The hand-off views read back: abstract against layout, netlist counts, GDS, each mode's constraints,
+# and each Liberty model against the block's own port timing, one corner a session and two at a time.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DB ?= $(BUILD)/final/6_final.odb
+VIEWS_CHECK := $(BUILD)/views-check
+.PHONY: views-check
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	@rm -f $(VIEWS_CHECK)/result.txt
+	python3 flow/views_compare.py wrapper $(VIEWS_DIR)/$(TOP).v $(VIEWS_CHECK)/wrapper.v $(TOP)
+	@for step in netlist layout database; do \
+	    STEP=$$step VIEWS_DIR=$(VIEWS_DIR) NETLIST_COUNTS=$(VIEWS_CHECK)/netlist.txt FINAL_DB=$(VIEWS_DB) \
+	        openroad -threads 1 -no_init -no_splash -exit flow/views_check.tcl > $(VIEWS_CHECK)/$$step.log 2>&1; \
+	    echo "$$step exit $$?" >> $(VIEWS_CHECK)/result.txt; grep -e "^views:" -e "^Error" $(VIEWS_CHECK)/$$step.log || true; \
+	done
+	@$(PYTHON_EXE) flow/views_gds.py $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).def > $(VIEWS_CHECK)/gds.log 2>&1; \
+	    echo "gds exit $$?" >> $(VIEWS_CHECK)/result.txt; cat $(VIEWS_CHECK)/gds.log
+	@for mode in $(MODES); do \
+	    MODE=$$mode CORNER=SS SIDE=sdc VIEWS_DIR=$(VIEWS_DIR) PORT_TIMING=/dev/null SCRATCH=$(VIEWS_CHECK) \
+	        sta -threads 1 -no_init -no_splash -exit flow/views_timing.tcl > $(VIEWS_CHECK)/sdc_$$mode.log 2>&1; \
+	    echo "sdc $$mode exit $$?" >> $(VIEWS_CHECK)/result.txt; grep -e "^views:" -e "^Error" $(VIEWS_CHECK)/sdc_$$mode.log || true; \
+	done
+	@for group in "fast/SS fast/FF" "slow/SS slow/FF" "shift/SS shift/FF"; do \
+	    for scene in $$group; do \
+	        mode=$${scene%/*}; corner=$${scene#*/}; \
+	        for side in flat model; do \
+	            MODE=$$mode CORNER=$$corner SIDE=$$side VIEWS_DIR=$(VIEWS_DIR) WRAPPER=$(VIEWS_CHECK)/wrapper.v \
+	                PORT_TIMING=$(VIEWS_CHECK)/$${side}_$${mode}_$$corner.txt SCRATCH=$(VIEWS_CHECK) \
+	                sta -threads 1 -no_init -no_splash -exit flow/views_timing.tcl \
+	                > $(VIEWS_CHECK)/$${side}_$${mode}_$$corner.log 2>&1 \
+	                || { echo "$$side $$scene exit 1" >> $(VIEWS_CHECK)/result.txt; break; }; \
+	        done & \
+	    done; wait; \
+	done
+	@for scene in $(VIEW_SCENES); do \
+	    mode=$${scene%/*}; corner=$${scene#*/}; \
+	    python3 flow/views_compare.py compare $(VIEWS_CHECK)/flat_$${mode}_$$corner.txt $(VIEWS_CHECK)/model_$${mode}_$$corner.txt \
+	        $${mode}_$$corner $(VIEWS_CHECK)/arcs_$${mode}_$$corner.txt; \
+	    echo "arcs $$scene exit $$?" >> $(VIEWS_CHECK)/result.txt; \
+	done
+	@cat $(VIEWS_CHECK)/result.txt
+	@test $$(grep -c "^arcs" $(VIEWS_CHECK)/result.txt) -eq 6 || { echo "views-check: FAIL, not every model was compared"; exit 1; }
+	@! grep -qv "exit 0$$" $(VIEWS_CHECK)/result.txt || { echo "views-check: FAIL"; exit 1; }
+	@echo "views-check: every view reads back and agrees"
+
 # constraints and taps before routing
 early: $(PLACED_DB)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/early
@@ -242,6 +287,15 @@ modeswitch-timed: sdf-final
 	status=0; wait $$ss || status=1; wait $$ff || status=1; \
 	cat $(BUILD)/modeswitch/timed_SS.txt $(BUILD)/modeswitch/timed_FF.txt; exit $$status
 
+# clk_core's high and low phases at the registers, the mux output and the test mux at SS and FF
+# from static timing of the final layout; a phase under 476 ps fails
+.PHONY: clock-duty
+clock-duty: $(FINAL_DEF)
+	mkdir -p $(BUILD)/duty
+	LAYOUT_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef DUTY_REPORT=$(BUILD)/duty/duty.txt \
+	    $(subst -threads $(THREADS),-threads 2,$(PNR)) flow/clock_duty.tcl > $(BUILD)/duty/duty.log 2>&1; \
+	    status=$$?; cat $(BUILD)/duty/duty.txt 2>/dev/null || tail -20 $(BUILD)/duty/duty.log; exit $$status
+
 # reset pulses of 100 ns swept across the commit, store and rate handshakes, from a random start;
 # the final target takes the netlist as it stands and never rebuilds the layout
 .PHONY: resets resets-final
@@ -277,7 +331,7 @@ signoff-layout: $(FINAL_DEF)
 # on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF PASS and
 # every own check passes.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_OWN := check-layout check-scan-final netsim-final modeswitch-final equiv
+SIGNOFF_OWN := check-layout check-scan-final netsim-final modeswitch-final resets-final clock-duty modeswitch-timed equiv
 signoff: all
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/own.txt
@@ -285,6 +339,7 @@ signoff: all
 	    echo "sign-off exit $${PIPESTATUS[0]}" >> $(BUILD)/signoff/own.txt
 	@for step in $(SIGNOFF_OWN); do \
 	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then echo "$$step pass"; \
+	    elif grep -q "^$$step " signoff/pending; then echo "$$step FAIL, open in signoff/pending (see $(BUILD)/signoff/$$step.log)"; \
 	    else echo "$$step FAIL (see $(BUILD)/signoff/$$step.log)"; fi >> $(BUILD)/signoff/own.txt; \
 	done
 	@cat $(BUILD)/signoff/own.txt

@@ -4,8 +4,9 @@ Agusan-SLRX design review
 The plan was reviewed before design work against the requirements alone.
 Each finding was worked through with numbers, and the plan was changed for
 it. Findings R1 to R13 come from the first review, S1 to S5 from a second
-reading of the plan, and H1 from the reference model's store bookkeeping
-during verification. The last column names the test or run that
+reading of the plan, H1 from the reference model's store bookkeeping
+during verification, and V1 from the reset sweep after the release of
+version 1.0. The last column names the test or run that
 covers each one. Runs are those of the top-level testbench
 (``+test=NAME``) unless another script is named.
 
@@ -177,3 +178,15 @@ covers each one. Runs are those of the top-level testbench
      - A DMRS symbol waits at its first RE while a queued or draining span
        reads the location it would write.
      - stall_llr (the same slot sequence)
+   * - V1
+     - serious
+     - hresetn alone, asserted in the first cycles of a weight or tap
+       store, clears the bus-side store registers while clk_core, which
+       has already seen the request, writes them: word 0 of weight memory
+       0 becomes zero and the next slot's LLRs are wrong.
+     - The store word is copied into its own register before the request,
+       and hresetn does not clear it, so clk_core writes the word that was
+       stored whatever the bus reset does.
+     - reset sweep (make resets on the RTL, make resets-final on the final
+       netlist: pulses in every cycle of the weight and tap store
+       handshakes)

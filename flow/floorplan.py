@@ -19,11 +19,11 @@ def area(inst):
     return flow.microns(block, master.getWidth()) * flow.microns(block, master.getHeight())
 
 
-# outline from the synthesized area
+# outline from the synthesized area at the RTL freeze
 instances = list(block.getInsts())
 macro_area = sum(area(inst) for inst in instances if inst.getMaster().isBlock())
 cell_area = sum(area(inst) for inst in instances if not inst.getMaster().isBlock())
-core_target = (cell_area + macro_area) / cfg["utilization"]
+core_target = (cfg.get("outline_cell_area", cell_area) + macro_area) / cfg["utilization"]
 
 # (w - 2m)(a w - 2m) = core area, for die width w, die height a w and margin m
 margin, aspect = cfg["core_margin"], cfg["aspect"]

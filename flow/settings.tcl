@@ -3,6 +3,10 @@ set top agusan_slrx
 set utilization 0.63
 set aspect 1.5
 set core_margin 1.08
+
+# outline held at the RTL freeze (commit 1fd2598): sized from that netlist's cell area, so that a
+# later fix does not move the die
+set outline_cell_area 12081.921
 set site asap7sc7p5t
 
 # macros

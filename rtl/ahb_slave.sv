@@ -88,6 +88,7 @@ module ahb_slave
   logic [2:0][31:0] tap_data;
   logic [31:0] tap_data3;
   logic        store_tap;
+  store_t      store_word;
 
   logic        core_ready;
   logic        commit_seen;
@@ -379,10 +380,19 @@ module ahb_slave
     end
   end
 
-  // the upper half is read only by the tap memory
-  assign store.mem = store_tap ? 3'd4 : {1'b0, wgt_mem};
-  assign store.addr = store_tap ? {1'b0, tap_word} : wgt_word;
-  assign store.data = {tap_data3, tap_data[2], store_tap ? {tap_data[1], tap_data[0]} : {wgt_hi, wgt_lo}};
+  // The store word is copied into its own register, which hresetn does not clear: a bus reset
+  // during the handshake must not change the word that clk_core may be writing. The upper half
+  // is read only by the tap memory.
+  always_ff @(posedge clk) begin
+    if (phase == P_STORE) begin
+      store_word.mem  <= store_tap ? 3'd4 : {1'b0, wgt_mem};
+      store_word.addr <= store_tap ? {1'b0, tap_word} : wgt_word;
+      store_word.data <= store_tap ? {ahb_hwdata, tap_data[2], tap_data[1], tap_data[0]}
+                                   : {tap_data3, tap_data[2], ahb_hwdata, wgt_lo};
+    end
+  end
+
+  assign store = store_word;
 
   // commit handshake
   always_ff @(posedge clk) begin

@@ -50,9 +50,8 @@ reason = "resets assert asynchronously and release through the two-stage reset s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.wgt_mem", "u_ahb.tap_data", "u_ahb.wgt_hi", "u_ahb.wgt_lo", "u_ahb.tap_data3",
-        "u_ahb.tap_word", "u_ahb.wgt_word", "u_ahb.store_tap"]
-reason = "the store word is held by the bus side from the request until the acknowledge, and clk_core writes it only after the synchronized request"
+from = ["u_ahb.store_word"]
+reason = "the store word is copied into its own register before the request and held from the request until the acknowledge, through a bus reset too, and clk_core writes it only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
