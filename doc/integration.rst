@@ -8,10 +8,12 @@ registers of the interface specification.
 Outline and pins
 ----------------
 
-The block is a 3:2 rectangle with its long edge west, sized at 63%
-utilization from the synthesized area (216.5 x 324.8 um at commit
-b17a7b2; the figure is fixed at RTL freeze). Pins are on M4, on the die
-edge.
+The block is a 3:2 rectangle with its long edge west, 216.864 x 325.35 um
+(70,557 um2), with a core of 214.704 x 323.19 um. These are the figures of
+the released layout (commit 1f09855), fixed at RTL freeze from 63%
+utilization of the frozen netlist. The grid and LLR pins are on M4 on the
+west edge, and every other pin is on M5 on the north edge. The interface
+specification (section Pin order) gives the grid and LLR pins one by one.
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +71,63 @@ with budgets counted from the mean clock arrival at the port registers:
      - 1.2 ns
      - 5 ns
 
+Every port is characterized with a BUFx4 driver and a 5 fF load, and every
+port has its own buffer inside the block.
+
 The clk_core tree is built for at most 380 ps of insertion from either PLL
-pin, to balance with the neighbours. Every port is characterized with a
-BUFx4 driver and a 5 fF load, and every port has its own buffer inside the
-block.
+pin, to balance with the neighbours. On the released layout, with
+parasitics extracted by sign-off, the clock arrives at the port registers
+as follows (mean over the registers of each port group). The skew of
+clk_core over all its flops is 25.2 ps at SS in both functional modes, and
+its insertion from the PLL pins 351.2 ps (clk_fast) and 341.5 ps
+(clk_slow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at the port registers
+     - SS
+     - TT
+     - FF
+   * - clk_core in FAST, from clk_fast
+     - 319 ps
+     - 249 ps
+     - 212 ps
+   * - clk_core in SLOW, from clk_slow
+     - 309 ps
+     - 238 ps
+     - 201 ps
+   * - hclk
+     - 190 ps
+     - 147 ps
+     - 124 ps
+   * - scan_clk in SHIFT
+     - 335 ps
+     - 260 ps
+     - 219 ps
+
+The spread of those arrivals is at most 10 ps for the clk_core ports and
+2 ps for the AHB ports. With these budgets every mode meets its port
+timing at every corner. The tightest port paths are the LLR outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, worst port
+     - FAST
+     - SLOW
+     - SHIFT
+   * - output setup at SS (llr_data)
+     - +145 ps
+     - +710 ps
+     - +4.3 ns (scan_out)
+   * - output hold at FF (llr_data)
+     - +57 ps
+     - +57 ps
+     - +57 ps
+
+Paths that start or end at an SRAM are timed on the memories' typical
+views, so their slack is an estimate at SS and FF.
 
 Hand-off views
 --------------
@@ -93,25 +148,70 @@ into the GDS, since their M4 supply straps start 24 nm from the signal
 pin on the same track, which the kit's DRC deck refuses (M4 end-to-end
 spacing, 40 nm) and which is the memory's matter, not the block's.
 
-Resets and rate switches
-------------------------
+Resets
+------
 
-rst_n and hresetn are asynchronous, active low, and must be held at least
-100 ns. Either may be asserted alone (see the interface specification for
-what each does). A rate switch is started by software through the RATE
-register. It takes effect only between slots, after the open slot has
-been received and its LLRs have left, and grid_ready stays low while the
-clock moves. The FFT and the decoder must move to the same rate at the
-same slot boundary.
+rst_n and hresetn are asynchronous and active low. Each must be held
+for at least 100 ns, and either may be asserted alone. Each is released
+through a two-flop synchronizer of its own domain, so the block leaves reset
+on the second edge of clk_core (rst_n) or hclk (hresetn) after the pin
+rises, and the first transfer may come in the next cycle. With test_mode
+at 1 both synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the chip sees
+   * - rst_n alone
+     - grid_ready and llr_valid fall at once, and no LLRs leave for the
+       interrupted slot. REs are taken and dropped until a committed
+       configuration is taken at a slot start. clk_core keeps its rate,
+       the memories keep their contents, and memory stores over AHB get
+       ERROR while the core is in reset (STATUS.CORE_RESET).
+   * - hresetn alone
+     - the registers clear except RATE, and a pending commit is dropped.
+       Traffic goes on with the configuration in force.
+   * - both
+     - power-on. clk_core returns to FAST through a normal handover once
+       both have been low for eight hclk cycles.
+
+Rate switch
+-----------
+
+The FFT, the block and the decoder change rate together at a slot
+boundary. Software runs a switch as follows:
+
+1. Write RATE.SLOW with the new rate. A write of the rate in force does
+   nothing, and a write while STATUS.RATE_BUSY is set gets ERROR.
+2. STATUS.RATE_BUSY rises. The open slot is still received and its LLRs
+   leave. Then grid_ready stays low and the block moves clk_core to the
+   other PLL. No clk_core phase is shorter than 476 ps.
+3. Wait for STATUS.RATE_DONE (or its interrupt, with IRQ_EN bit 4). When it
+   is set, STATUS.RATE_SLOW shows the new side, RATE_BUSY has fallen and
+   grid_ready may rise again.
+4. Clear RATE_DONE by writing 1 to it, and move the FFT and the decoder to
+   the new rate before the next slot starts.
+
+A configuration for the next slot may be committed before or during the
+switch. Like any commit, it is taken at the first slot that starts after
+clk_core has seen it, which is the first slot on the new clock.
 
 Power
 -----
 
 The block's supply pins are its M7 straps (VDD and VSS), ten of each at a
 21.6 um pitch. M5 and M6 straps and the M1 and M2 rails lie below, and
-every macro's M4 supply pins are joined by M5 straps over it. Macro power for analysis is 1.2 mW per 256x128, 0.7 mW
-per 256x64 and 0.4 mW per 128x64 at 1.05 GHz. The drop limit of 3% per
-rail is the block's own share.
+every macro's M4 supply pins are joined by M5 straps over it. The drop limit
+of 3% per rail is the block's own share. Sign-off's static analysis of the
+released layout at SS, fed at the M7 pins, gives 1.22% on VDD and 1.22% on
+VSS (7.7 mV).
+
+Power on the sustained workload is 137.4 mW at SS in FAST, of which the
+memories take 104.9 mW and leakage 4.7 mW. Both figures are estimates,
+because the memories' power is taken from the specification (1.2 mW per
+256x128, 0.7 mW per 256x64 and 0.4 mW per 128x64 at 1.05 GHz) and not from
+a model.
 
 Test
 ----
