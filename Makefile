@@ -275,7 +275,8 @@ sdf-final:
 	done; wait
 	for corner in $(SDF_CORNERS); do \
 	    test -s $(BUILD)/sdf/$(TOP)_$$corner.sdf || { tail -20 $(BUILD)/sdf/sdf_$$corner.log; exit 1; }; \
-	    grep -c "INSTANCE u_clk_rst\\/u_clk_mux" $(BUILD)/sdf/$(TOP)_$$corner.sdf > /dev/null || exit 1; \
+	    grep -qF 'INSTANCE u_clk_rst\/u_clk_mux\/u_mux_or)' $(BUILD)/sdf/$(TOP)_$$corner.sdf \
+	        || { echo "sdf-final: no clock mux in the $$corner delay file"; exit 1; }; \
 	done
 
 modeswitch-timed: sdf-final
