@@ -43,3 +43,7 @@ drc-seed6,1fd2598,final,,,,,,0,,sign-off drc --seed 6 on the layout of signoff-1
 drc-seed7,1fd2598,final,,,,,,0,,sign-off drc --seed 7 on the layout of signoff-1f09855; 146 windows; no judged marker
 drc-seed8,1fd2598,final,,,,,,0,,sign-off drc --seed 8 on the layout of signoff-1f09855; 146 windows; no judged marker
 drc-draws,1fd2598,final,,,,,,0,,default draw and seeds 1 to 8 together: 368 distinct windows of 726 (runs/drc_windows.py)
+release-1.0,1fd2598,final,fast,11.5,0.0,11.5,,0,47289,signoff run --release on the layout of commit 1f09855 (commit 949b251); SIGNOFF PASS 29 checks; record equal
+signoff-4ae1501,4ae1501,final,fast,26.7,0.0,6.9,,0,,make signoff on a clean clone after the V1 fix; SIGNOFF PASS 28 checks; hold worst of SS and FF; FF setup +296.1
+signoff-4ae1501,4ae1501,final,slow,532.0,0.0,6.9,,0,,make signoff; own checks: clock-duty and modeswitch-timed open (shortest clk_core phase 451.3 ps at SS)
+signoff-4ae1501,4ae1501,final,shift,532.0,0.0,6.9,,0,,make signoff; reset sweep 12 of 12 on the final netlist

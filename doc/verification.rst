@@ -1,0 +1,142 @@
+Agusan-SLRX verification notes
+==============================
+
+Agusan-SLRX is verified against the specification by the self-checking
+top-level testbench and the reference model, which sign-off runs on the RTL
+and on the netlists, and by the project's own runs: unit benches, scan
+shift, four-state and mode-switch runs on the final netlist, the timed
+mode-switch run, the clock duty report, the reset sweep and the
+equivalence proof. This page covers the resets and the clock phases.
+
+Resets
+------
+
+The reset rule is held against four kinds of run: the testbench cases that
+sign-off's bench step runs on the RTL (``make test``), the unit benches
+(``tests/units/run.sh``), the netlist simulations, and the reset sweep
+(``make resets`` on the RTL, ``make resets-final`` on the final routed
+netlist). The sweep starts the block from a random state, holds both resets
+for exactly 100 ns at power-on, and then asserts a 100 ns pulse at one
+point of a transfer between clocks. After every point the block must answer
+the next transfers, take a commit and deliver the next slot's LLRs
+bit-exact against the model. The testbench's own checks run throughout, and
+the sweep adds that no control output is unknown at any hclk or clk_core
+edge, that grid_ready and llr_valid are low at every edge while rst_n is
+asserted, and that no clk_core phase is shorter than 476 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the rule
+     - Run
+     - What is checked
+     - Status
+   * - rst_n alone in mid-traffic
+     - case reset_core (RTL), the same case on the final netlist in
+       ``make resets-final``; unit benches tb_ahb_slave and tb_rate_seq
+     - rst_n mid-span and during symbol 8 of a 4-DMRS slot while REs keep
+       coming: grid_ready and llr_valid fall at once, CORE_RESET reads 1,
+       stores end with ERROR, the interrupted slot gives no LLRs, the next
+       commit and slots are bit-exact
+     - covered
+   * - hresetn alone in mid-traffic
+     - case reset_bus (RTL and final netlist); unit benches tb_ahb_slave
+       and tb_rate_seq
+     - hresetn mid-span in SLOW: registers read zero except RATE, the core
+       keeps its rate and set, the slot in flight is bit-exact
+     - covered
+   * - an access in the first cycle after each reset ends
+     - cases reset_core, reset_bus and reset_both (RTL and final netlist);
+       unit bench tb_clk_rst
+     - the bench's RST_OFF puts the next bus transfer in the first hclk
+       cycle after the two-stage synchronizer (a write of IRQ_EN after
+       hresetn, a STATUS poll after rst_n), and REs wait at the port
+       through rst_n; tb_clk_rst checks that each synchronizer releases on
+       exactly the second edge
+     - covered
+   * - minimum length, each reset alone
+     - cases reset_core and reset_bus; every point of the sweep
+     - RST_OFF holds the reset for 100 ns up to the next clk_core edge; the
+       sweep pulses are 100 ns to the picosecond
+     - covered from a running state; from a random start not run, since
+       one reset alone leaves the other domain undefined
+   * - minimum length, both together from a random start
+     - every sweep run (RTL and final netlist, seed 1); case reset_both
+       from a running state
+     - power-on of exactly 100 ns from a random start state of the block,
+       then ID and STATUS reads, loads and a bit-exact slot; reset_both
+       returns to FAST
+     - covered for one seed
+   * - assertion in each cycle of the commit handshake
+     - sweep cases resets_commit_core, resets_commit_bus and
+       resets_commit_both
+     - 45 points each, every 0.9 ns from the COMMIT address phase to
+       39.6 ns; the handshake is in progress up to 29.7 ns. The slot start
+       that completes it is a lone first RE that is dropped in every
+       outcome
+     - covered
+   * - assertion in each cycle of the store handshake
+     - sweep cases resets_store_* (weights) and resets_tap_* (taps)
+     - 31 points each, every 0.9 ns from the WGT_HI or TAP_DATA3 address
+       phase to 27 ns (in progress up to 19.8 ns); the stored word is the
+       one already held, and a later store must complete and step WORD
+     - covered; failed for hresetn alone before finding V1 was fixed
+   * - assertion in each cycle of the rate hold and its acknowledge
+     - sweep cases resets_rate_core, resets_rate_bus and resets_rate_both
+     - 51 points each, every 0.9 ns from the RATE address phase (FAST to
+       SLOW, core idle) to 45 ns (in progress up to 32.4 ns); both resets
+       end in FAST, rst_n alone lets the switch complete with RATE_DONE,
+       then FAST is restored and the next slot is bit-exact
+     - covered
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Points
+     - Release 1.0 (RTL 1fd2598, layout of commit 1f09855)
+     - After the fix of V1 (commit 4ae1501)
+   * - commit, rst_n / hresetn / both
+     - 45 / 45 / 45
+     - pass / pass / pass
+     - pass / pass / pass
+   * - weight store, rst_n / hresetn / both
+     - 31 / 31 / 31
+     - pass / FAIL / pass
+     - pass / pass / pass
+   * - tap store, rst_n / hresetn / both
+     - 31 / 31 / 31
+     - pass / pass / pass
+     - pass / pass / pass
+   * - rate hold, rst_n / hresetn / both
+     - 51 / 51 / 51
+     - pass / pass / pass
+     - pass / pass / pass
+
+Each column holds for the RTL (``make resets``) and the final netlist
+(``make resets-final``) alike. On release 1.0, hresetn alone asserted 3.6 or
+4.5 ns after the WGT_HI address phase cleared the bus-side store registers
+while clk_core, which had already seen the synchronized request, wrote
+them, so word 0 of weight memory 0 became zero and the next slot failed
+(62 bench failures). The tap store takes the same path. Since the fix, the
+AHB slave copies the store word into a register that hresetn does not
+clear. The RTL sweep takes 9 s, and the netlist sweep about 5 minutes.
+
+Not covered: a reset in the middle of a store or commit while a slot
+streams, SLOW to FAST switches under a reset, and more than one random
+start state.
+
+Clock phases
+------------
+
+The specification allows no clk_core phase shorter than 476 ps, half a
+1,050 MHz period. The zero-delay runs (unit benches, the mode-switch run on
+the final netlist) check the mux logic: no phase is shorter at a switch.
+The timed run (``make modeswitch-timed``, SDF of the final layout at SS and
+FF) and static timing (``make clock-duty``) also count the clock path's
+delays. Its cells fall more slowly than they rise, so with a 50% duty
+clk_fast the low phase shrinks by the path's duty-cycle distortion. That
+miss is open, with its figures, in signoff/pending.
