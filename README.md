@@ -9,13 +9,14 @@ into max-log LLRs (QPSK to 256QAM) through a 2x2 MMSE detector. REs come
 from the FFT on a 64-bit valid/ready bus and LLRs leave for the LDPC
 decoder on a 192-bit bus. A 32-bit AHB-Lite slave carries configuration,
 weight and tap loading, status and the rate switch between the two PLL
-clocks. The block synthesizes to 93,802 cells around 26 SRAM macros, with
-one detection lane (N_LANES = 1, see below), and holds 119,252 logic cells
-once scan, clock trees and repair are in.
+clocks. The block synthesizes to 93,686 cells around 26 SRAM macros, with
+one detection lane (N_LANES = 1, see below), and holds 114,721 logic cells
+once scan, clock trees and repair are in (commit 4ae1501).
 
 ![routed layout](doc/layout.png)
 
-The picture shows the floorplan of the routed layout of commit 1f09855:
+The picture shows the floorplan of the routed layout of release 1.0
+(commit 1f09855):
 the grid buffer's ten memories north, the H store's ten south, the weight
 and tap memories east, standard cells grey and the clock tree in colour,
 with signal and supply routes left out. The grid and LLR pins are on the
@@ -135,12 +136,13 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make clock-duty`, `make modeswitch-timed` | clk_core's phases from static timing of the final layout, and the rate switches simulated with its delays (SDF at SS and FF) |
 | `make views-check` | every hand-off view read back with OpenROAD, OpenSTA and KLayout, and each Liberty model compared with the block's own port timing |
 | `make pin-tables-check` | the interface specification's pin tables against the pin script and, with PINS_DEF, a DEF |
-| `make ci` | what CI runs: `make test`, placement and its checks, then the final layout, `check-layout`, `equiv`, the final-netlist runs and `signoff-layout` |
+| `make ci` | what CI runs: `make test` (with the pin tables), placement and its checks, then the final layout, `check-layout`, `equiv`, the final-netlist runs, `signoff-layout` and the pin tables against the final DEF |
 
-The test command is `make ci`. The whole sign-off is `make signoff`
-(65 minutes from a clean clone: the flow on 8 threads, 18 minutes, then sign-off at `-j 7`;
-sign-off needs up to 30 GB). A stage reruns only when its inputs' content changes. build/
-may be a link to a cache folder.
+The test command is `make ci`. The whole sign-off is `make signoff`, which
+took 55 minutes from a clean clone of commit 4ae1501 (the flow on eight
+threads, sign-off at `-j 7`, then the own checks) and needs up to 30 GB. A
+stage reruns only when its inputs' content changes. build/ may be a link to
+a cache folder.
 
 ## Documents
 
