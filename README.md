@@ -24,45 +24,45 @@ west edge, and the clock and bus pins on the north edge.
 
 ## Targets and results
 
-Figures are from the run `signoff-4ae1501`: `make signoff` on a clean clone
-of commit 4ae1501, which built every stage to GDS, ran the whole sign-off
-(at SS for setup and at SS and FF for hold, on parasitics that sign-off
-extracts itself) and then the project's own checks on the same layout.
-Release 1.0 (tag v1.0) is the layout before the fix of finding V1; its
-release run and figures are in
+The release 1.0 column comes from its release run and the whole run
+`signoff-1f09855` of the same layout, with the project's own checks on it;
+the commit 4ae1501 column from the run `signoff-4ae1501`, `make signoff` on a
+clean clone after the fix of finding V1. Both ran every stage to GDS and
+the whole sign-off (at SS for setup and at SS and FF for hold, on parasitics
+that sign-off extracts itself). The release run and figures are in
 [runs/2026-12-24-release.rst](runs/2026-12-24-release.rst), and the fix's
 run in [runs/2026-12-24-fix.rst](runs/2026-12-24-fix.rst).
 
-| Target | Limit | Measured | Check |
-|---|---|---|---|
-| Setup, fast mode, SS / FF | WNS 0 | +26.7 ps / +296.1 ps, TNS 0 | sign-off slack |
-| Setup, slow and shift modes, SS / FF | WNS 0 | +532.0 ps / +694.1 ps, TNS 0 | sign-off slack |
-| Hold, every mode, SS / FF | WNS 0 | +23.0 ps / +6.9 ps | sign-off slack |
-| clk_core skew at SS | 60 ps | 24.7 ps in both modes | check-layout |
-| Insertion delay from the PLL pin at SS | 380 ps | 345.8 ps (clk_fast), 335.6 ps (clk_slow) | check-layout |
-| clk_core phases, every one | at least 476 ps | missed: 451.3 ps low at the registers at SS, 467.8 ps at FF (duty-cycle distortion of the clock path); timed run: 464.1 ps low at SS, 472.3 ps at FF at the test mux output, no shorter pulse at the switches | clock-duty, timed mode-switch run |
-| clk_core phases at rate switches, zero delay | at least 476 ps | 476 ps over 8 switches, LLRs bit-exact | mode-switch run, final netlist |
-| SLVT share of logic cells | at most 28% | 25.2% (28,953 of 114,721) | check-layout |
-| Static IR drop at SS | 3% per rail | 1.21% on VDD, 1.35% on VSS | sign-off ir |
-| Utilization | 63% planned | 63.1% planned, 67.6% placed | check-layout |
-| Outline | 3:2, long edge west | 216.9 x 325.4 um | check-layout |
-| Die area | at most 70,600 um2 | 70,557 um2 | sign-off goals |
-| Pins | grid and LLR west in order, the rest north | as planned, and as the interface specification's tables | check-layout, pin-tables-check |
-| Routing layers | M1 to M7 | M1 to M7 | sign-off routing |
-| Router violations | none | 0 | check-layout |
-| Kit DRC | clean | 0 markers of the judged rules in the default draw of 146 windows (on release 1.0 also in draws 1 to 8, 368 distinct windows of 726) | sign-off drc |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none open | `make signoff` |
-| Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | sign-off bench |
-| Span of 5,088 REs | at most 9,366 cycles | 5,087 cycles | sign-off bench |
-| REs per lane per cycle | at least 0.98 | 1.000 | sign-off goals |
-| Cells (planned 85,000) | at most 1.5 times the plan, 127,500 synthesized | 93,686 (93,544 without buffers and ties, as sign-off counts) | sign-off size |
-| Coverage | 90% lines and branches | 99.0% and 97.7% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | sign-off mutants |
-| Equivalence, final netlist to RTL | proof | proved (3,509 compare points) | `make equiv` |
-| Resets, 100 ns in every cycle of each transfer between clocks | block recovers, next slot bit-exact | 474 points, 12 of 12 cases pass | reset sweep, final netlist |
-| Control outputs after reset | never unknown | 0 unknown in 95,829 and 44,705 samples (two runs) | four-state run, final netlist |
-| Scan chains | 16, hclk apart | 34,469 bits shifted, none wrong | scan shift, final netlist |
-| Hand-off views | read back and agree | all read back; Liberty output arcs lack the 5% OCV derate, routed database unreadable by OpenROAD (open) | views-check, release 1.0 views |
+| Target | Limit | Release 1.0 | Commit 4ae1501 | Check |
+|---|---|---|---|---|
+| Setup, fast mode, SS / FF | WNS 0 | +11.5 ps / +308.8 ps, TNS 0 | +26.7 ps / +296.1 ps, TNS 0 | sign-off slack |
+| Setup, slow and shift modes, SS / FF | WNS 0 | +527.6 ps / +682.9 ps, TNS 0 | +532.0 ps / +694.1 ps, TNS 0 | sign-off slack |
+| Hold, every mode, SS / FF | WNS 0 | +28.9 ps / +11.5 ps | +23.0 ps / +6.9 ps | sign-off slack |
+| clk_core skew at SS | 60 ps | 25.2 ps in both modes | 24.7 ps in both modes | check-layout |
+| Insertion delay from the PLL pin at SS | 380 ps | 351.2 ps (clk_fast), 341.5 ps (clk_slow) | 345.8 ps (clk_fast), 335.6 ps (clk_slow) | check-layout |
+| clk_core phases, every one | at least 476 ps | missed: 449.0 ps low at the registers at SS, 465.6 ps at FF; timed run 463.2 / 471.1 ps | missed: 451.3 ps low at the registers at SS, 467.8 ps at FF (duty-cycle distortion of the clock path); timed run: 464.1 ps low at SS, 472.3 ps at FF at the test mux output, no shorter pulse at the switches | clock-duty, timed mode-switch run |
+| clk_core phases at rate switches, zero delay | at least 476 ps | 476 ps over 8 switches, LLRs bit-exact | 476 ps over 8 switches, LLRs bit-exact | mode-switch run, final netlist |
+| SLVT share of logic cells | at most 28% | 17.4% (20,731 of 119,252) | 25.2% (28,953 of 114,721) | check-layout |
+| Static IR drop at SS | 3% per rail | 1.22% on VDD, 1.22% on VSS | 1.21% on VDD, 1.35% on VSS | sign-off ir |
+| Utilization | 63% planned | 63.0% planned, 67% placed | 63.1% planned, 67.6% placed | check-layout |
+| Outline | 3:2, long edge west | 216.9 x 325.4 um | 216.9 x 325.4 um | check-layout |
+| Die area | at most 70,600 um2 | 70,557 um2 | 70,557 um2 | sign-off goals |
+| Pins | grid and LLR west in order, the rest north | as planned, and as the tables | as planned, and as the tables | check-layout, pin-tables-check |
+| Routing layers | M1 to M7 | M1 to M7 | M1 to M7 | sign-off routing |
+| Router violations | none | 0 | 0 | check-layout |
+| Kit DRC | clean | 0 markers of the judged rules in 9 draws, 368 distinct windows of 726 | 0 markers of the judged rules in the default draw of 146 windows | sign-off drc |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with release bars, 29 checks passed | SIGNOFF PASS, 28 checks passed (no release run) | sign-off, `make signoff` |
+| Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | 28 cycles | sign-off bench |
+| Span of 5,088 REs | at most 9,366 cycles | 5,087 cycles | 5,087 cycles | sign-off bench |
+| REs per lane per cycle | at least 0.98 | 1.000 | 1.000 | sign-off goals |
+| Cells (planned 85,000) | at most 1.5 times the plan, 127,500 synthesized | 93,802 | 93,686 (93,544 without buffers and ties, as sign-off counts) | sign-off size |
+| Coverage | 90% lines and branches | 99.0% and 97.6% | 99.0% and 97.7% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| Equivalence, final netlist to RTL | proof | proved (3,509 compare points) | proved (3,509 compare points) | `make equiv` |
+| Resets, 100 ns in every cycle of each transfer between clocks | block recovers, next slot bit-exact | missed: 11 of 12 cases (V1, hresetn during a weight store) | 474 points, 12 of 12 cases pass | reset sweep, final netlist |
+| Control outputs after reset | never unknown | 0 unknown in 95,829 and 44,705 samples | 0 unknown in 95,829 and 44,705 samples | four-state run, final netlist |
+| Scan chains | 16, hclk apart | 29,184 bits shifted, none wrong | 34,469 bits shifted, none wrong | scan shift, final netlist |
+| Hand-off views | read back and agree | read back; Liberty output derate missing, database unreadable by OpenROAD (open) | not run on this layout | views-check |
 
 ## Status
 
