@@ -99,5 +99,9 @@ runs/signoff.csv was rewritten by this run and is committed as written.
 
 The new layout gave back 4.6 ps of hold margin at FF (+6.9 ps) and took 15.2 ps of setup margin
 at SS, with more SLVT cells (25.2%, under the 28% limit); the layout was built from scratch for the
-changed netlist, so every placement and route differs. No release run and no further DRC draws
-were made of this layout.
+changed netlist, so every placement and route differs. No release run was made of this layout.
+
+Two more DRC draws of this layout (``signoff run ... --only drc --seed 1`` and ``--seed 2``, each
+with its own output folder, at ``-j 3``) passed with no judged marker. With the default draw of
+the make signoff run, runs/drc_windows.py counts 271 distinct windows of 726 (146, then 70 and 55
+not drawn before).

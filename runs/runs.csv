@@ -47,3 +47,4 @@ release-1.0,1fd2598,final,fast,11.5,0.0,11.5,,0,47289,signoff run --release on t
 signoff-4ae1501,4ae1501,final,fast,26.7,0.0,6.9,,0,,make signoff on a clean clone after the V1 fix; SIGNOFF PASS 28 checks; hold worst of SS and FF; FF setup +296.1
 signoff-4ae1501,4ae1501,final,slow,532.0,0.0,6.9,,0,,make signoff; own checks: clock-duty and modeswitch-timed open (shortest clk_core phase 451.3 ps at SS)
 signoff-4ae1501,4ae1501,final,shift,532.0,0.0,6.9,,0,,make signoff; reset sweep 12 of 12 on the final netlist
+drc-4ae1501-seeds,4ae1501,final,,,,,,0,,sign-off drc --seed 1 and 2 on the layout of signoff-4ae1501; with its default draw 271 distinct windows of 726; no judged marker

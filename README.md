@@ -50,7 +50,7 @@ run in [runs/2026-12-24-fix.rst](runs/2026-12-24-fix.rst).
 | Pins | grid and LLR west in order, the rest north | as planned, and as the tables | as planned, and as the tables | check-layout, pin-tables-check |
 | Routing layers | M1 to M7 | M1 to M7 | M1 to M7 | sign-off routing |
 | Router violations | none | 0 | 0 | check-layout |
-| Kit DRC | clean | 0 markers of the judged rules in 9 draws, 368 distinct windows of 726 | 0 markers of the judged rules in the default draw of 146 windows | sign-off drc |
+| Kit DRC | clean | 0 markers of the judged rules in 9 draws, 368 distinct windows of 726 | 0 markers of the judged rules in the default draw and draws 1 and 2, 271 distinct windows of 726 | sign-off drc |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with release bars, 29 checks passed | SIGNOFF PASS, 28 checks passed (no release run) | sign-off, `make signoff` |
 | Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | 28 cycles | sign-off bench |
 | Span of 5,088 REs | at most 9,366 cycles | 5,087 cycles | 5,087 cycles | sign-off bench |
@@ -99,7 +99,7 @@ Open, each in signoff/pending with its figure:
   so integration takes the DEF.
 
 The DRC deck runs on sampled windows (368 of 726 checked on release 1.0,
-146 on commit 4ae1501). Sign-off's own RTL match leaves 1,559 of its 46,672
+271 on commit 4ae1501). Sign-off's own RTL match leaves 1,559 of its 46,672
 compare points to random cycles; the project's equivalence proof of the
 final netlist is complete, both with scan_en held at 0. The SRAMs are black
 boxes with typical timing views and the specification's power figures, so
