@@ -215,6 +215,20 @@ module agusan_slrx_tb;
   int          span_cycles;
   int          beat_errors;
 
+`ifdef TIMED
+  // The neighbours run on clk_core with the block's mean register arrival. They capture the stream
+  // outputs that long after each rising edge at the clock mux output and drive the inputs at the
+  // input budget after it. The timed testbench sets both for clk_fast (0) and clk_slow (1), raises
+  // neighbour_edge at each mux output edge and gives its side in edge_rate.
+  real         capture_ns [2];
+  real         drive_ns [2];
+  real         t_capture;
+  int          capture_rate;
+  int          edge_rate;
+  event        neighbour_edge;
+  event        captured;
+`endif
+
   task automatic core_sample();
     grid_take = grid_valid && grid_ready;
     llr_take = llr_valid && llr_ready;
@@ -353,6 +367,22 @@ module agusan_slrx_tb;
   initial begin
     core_slow = 0;
     cycle = 0;
+`ifdef TIMED
+    forever begin
+      int rate;
+      @(neighbour_edge);
+      rate = edge_rate;
+      #(capture_ns[rate]);
+      t_capture = $realtime;
+      capture_rate = rate;
+      -> captured;
+      core_sample();
+      cycle++;
+      core_commit();
+      #(drive_ns[rate]);
+      core_drive();
+    end
+`else
     forever begin
       if (scan_mode) @(negedge scan_clk);
       else if (core_slow) @(negedge clk_slow);
@@ -366,9 +396,11 @@ module agusan_slrx_tb;
       #(DRIVE_NS);
       core_drive();
     end
+`endif
   end
 
   // output timing
+`ifndef TIMED
   always @(llr_valid) begin
     if (checks_on && $realtime != t_rst_change && $realtime != core_edge())
       fail($sformatf("llr_valid moved off a %s clock edge", core_clock_name()));
@@ -379,9 +411,15 @@ module agusan_slrx_tb;
     if (checks_on && $realtime != t_rst_change && $realtime != core_edge())
       fail($sformatf("grid_ready moved off a %s clock edge", core_clock_name()));
   end
+`endif
 
   always @(negedge rst_n) begin
+`ifdef TIMED
+    // rst_n is bounded to one core period on its way to the two valid gates
+    #(core_slow ? 2.0345 : fast_ns);
+`else
     #0.001;
+`endif
     if (checks_on && (grid_ready !== 1'b0 || llr_valid !== 1'b0)) fail("grid_ready or llr_valid did not fall with rst_n");
   end
 
