@@ -21,14 +21,24 @@ kit_files=("$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cells/em
 seq_file=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
 python3 "$repo/tests/netlist/timed_cells.py" "$run_dir/timed_cells.v" "${kit_files[@]}" "$seq_file"
 
-# stream and bus inputs launch from the mean register arrival of their clocks
-python3 "$repo/tests/netlist/board_delay.py" "$sdf" "$sdf.arrival" "$run_dir/ports.sdf"
+# The bus inputs launch from the mean hclk arrival. The testbench times the stream ports itself, at the
+# mean clk_core arrival after each clock mux output edge, with the stream budgets of both functional modes.
+python3 "$repo/tests/netlist/board_delay.py" "$sdf" "$sdf.arrival" "$value" "$run_dir/ports.sdf" "$run_dir/arrival.args"
+neighbour=($(cat "$run_dir/arrival.args"))
+for mode in fast slow; do
+    for port in input output; do
+        budget=$(sed -n "s/^set stream_${port}_budget \([0-9.]*\)$/\1/p" "$repo/constraints/$mode.sdc")
+        test -n "$budget" || { echo "timedsim: no stream $port budget in $mode.sdc"; exit 1; }
+        neighbour+=("+${mode}_${port}_ps=$budget")
+    done
+done
 
 # The kit models carry 10 ps precision and the board clocks half-periods of 476.19 ps, so every
 # module runs at 1 fs. Timing checks are off: the mux synchronizers violate them by design, and
 # setup and hold are signed off by the timer.
 cat > "$run_dir/files.f" <<LIST
 +define+NETLIST
++define+TIMED
 --timescale-override 1ns/1fs
 -notimingchecks
 -sdf_macro fakeram_256x128,fakeram_256x64,fakeram7_128x64
@@ -51,10 +61,10 @@ log=$run_dir/$test.log
 start=$(date +%s)
 status=0
 timeout "$limit" poppy sim -f "$run_dir/files.f" --top timed_tb --seed "$seed" --threads "$threads" \
-    --build-threads "$threads" +test="$test" +cases="$repo/tests/cases" > "$log" 2>&1 || status=$?
+    --build-threads "$threads" +test="$test" +cases="$repo/tests/cases" "${neighbour[@]}" > "$log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 grep -iE "sdf" "$log" | sort | uniq -c | sort -rn | head -20 || true
-grep -E "^(timed:|TIMED|BENCH FAIL: watchdog)" "$log" | head -40 || true
+grep -E "^(timed:|TIMED|BENCH FAIL)" "$log" | head -60 || true
 if [ $status -eq 124 ]; then
     echo "timedsim: $test FAILED, stopped after $limit s"
     exit 1
