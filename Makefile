@@ -162,11 +162,13 @@ check-layout: $(BUILD)/final/clock.txt
 
 # hand-off views: GDS, LEF, Liberty of each mode and corner, netlist, SPEF and SDC
 VIEW_SCENES := fast/SS fast/FF slow/SS slow/FF shift/SS shift/FF
+VIEWS_THREADS ?= $(THREADS)
 views: $(BUILD)/final/$(TOP).gds
 	mkdir -p $(BUILD)/views
 	for scene in $(VIEW_SCENES); do \
 	    MODE=$${scene%/*} CORNER=$${scene#*/} FINAL_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef \
-	        VIEWS_DIR=$(BUILD)/views $(PNR) flow/views.tcl > $(BUILD)/views/$${scene%/*}_$${scene#*/}.log 2>&1 \
+	        VIEWS_DIR=$(BUILD)/views VIEWS_TIMER=tools/views_timer.tcl VIEWS_THREADS=$(VIEWS_THREADS) \
+	        $(subst -threads $(THREADS),-threads $(VIEWS_THREADS),$(PNR)) flow/views.tcl > $(BUILD)/views/$${scene%/*}_$${scene#*/}.log 2>&1 \
 	        || { tail -20 $(BUILD)/views/$${scene%/*}_$${scene#*/}.log; exit 1; }; \
 	done
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).def $(BUILD)/views/
@@ -174,17 +176,20 @@ views: $(BUILD)/final/$(TOP).gds
 
 # The hand-off views read back: abstract against layout, netlist counts, GDS, each mode's constraints,
 # and each Liberty model against the block's own port timing, one corner a session and two at a time.
+# The routed database is read by the tool that wrote it, since OpenROAD reads only an older schema.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_DB ?= $(BUILD)/final/6_final.odb
-VIEWS_CHECK := $(BUILD)/views-check
+VIEWS_CHECK ?= $(BUILD)/views-check
 .PHONY: views-check
 views-check:
 	@mkdir -p $(VIEWS_CHECK)
-	@rm -f $(VIEWS_CHECK)/result.txt
+	@rm -f $(VIEWS_CHECK)/result.txt $(VIEWS_CHECK)/netlist.txt $(VIEWS_CHECK)/layout.txt
 	python3 flow/views_compare.py wrapper $(VIEWS_DIR)/$(TOP).v $(VIEWS_CHECK)/wrapper.v $(TOP)
 	@for step in netlist layout database; do \
-	    STEP=$$step VIEWS_DIR=$(VIEWS_DIR) NETLIST_COUNTS=$(VIEWS_CHECK)/netlist.txt FINAL_DB=$(VIEWS_DB) \
-	        openroad -threads 1 -no_init -no_splash -exit flow/views_check.tcl > $(VIEWS_CHECK)/$$step.log 2>&1; \
+	    reader="openroad -threads 1 -no_init -no_splash -exit"; \
+	    if [ $$step = database ]; then reader="$(subst -threads $(THREADS),-threads 1,$(PNR))"; fi; \
+	    STEP=$$step VIEWS_DIR=$(VIEWS_DIR) NETLIST_COUNTS=$(VIEWS_CHECK)/netlist.txt LAYOUT_COUNTS=$(VIEWS_CHECK)/layout.txt \
+	        FINAL_DB=$(VIEWS_DB) $$reader flow/views_check.tcl > $(VIEWS_CHECK)/$$step.log 2>&1; \
 	    echo "$$step exit $$?" >> $(VIEWS_CHECK)/result.txt; grep -e "^views:" -e "^Error" $(VIEWS_CHECK)/$$step.log || true; \
 	done
 	@$(PYTHON_EXE) flow/views_gds.py $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).def > $(VIEWS_CHECK)/gds.log 2>&1; \
@@ -332,7 +337,7 @@ signoff-layout: $(FINAL_DEF)
 # on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF PASS and
 # every own check passes.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_OWN := check-layout check-scan-final netsim-final modeswitch-final resets-final clock-duty modeswitch-timed equiv
+SIGNOFF_OWN := check-layout check-scan-final netsim-final modeswitch-final resets-final clock-duty modeswitch-timed views-check equiv
 signoff: all
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/own.txt

@@ -134,151 +134,154 @@ Hand-off views
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/views``. Each Liberty model of the block is written in a session of
-its own, with one mode and one corner loaded. ``make views-check`` reads
-every view back with the tool that chip integration uses (OpenROAD for the
-abstract, layout and netlist, OpenSTA for the models and constraints,
-KLayout for the GDS) and fails on any load error, missing file or
-disagreement. The figures below come from ``make views-check`` run on the
-views that ``make views`` wrote in the release clone at commit 949b251.
+its own, with one mode and one corner loaded and without the board's driving
+cell. ``make views-check`` reads every view back with the tool that chip
+integration uses (OpenROAD for the abstract, layout and netlist, OpenSTA for
+the models and constraints, KLayout for the GDS) and reads the routed
+database with the place-and-route tool that wrote it. It fails on any load
+error, missing file or disagreement. The figures below come from
+``make views-check`` on the views that ``make views`` wrote from the layout
+of commit 4ae1501.
+
+The models treat the on-chip variation derate of the block's constraints
+(0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the SRAMs) as
+follows:
+
+- The setup and hold arcs of the inputs include the derate of the data and
+  clock paths inside the block. The chip's derate cannot reach these paths,
+  because each check arc holds them as one figure.
+- The clock-to-output arcs and the clock tree path arcs hold the block's own
+  delays, without derate. The chip derates them as it derates its own cells
+  (``set_timing_derate -cell_delay``, early and late, on the block's cell
+  too).
+
+With the block's own factors applied in this way, each model arc equals the
+block's flat timing under its own constraints, within the differences given
+below. The chip's derate thus stays in the chip's hands for every delay
+that the chip times, and the block's derate stays on the paths that only
+the block can see.
+
+The routed database ``6_final.odb`` is written at database schema revision
+0.139, as the place-and-route tool prints it. An OpenROAD release must read
+that revision to open it. The installed OpenROAD (26Q2) reads up to 0.129
+and refuses the file (``incompatible database schema revision 0.139 >
+0.129``). Integration with such a release takes the DEF, which holds the
+same layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-     - Written by
-     - Read back
-   * - ``agusan_slrx.def``
-     - Routed layout with fill, taps, decaps and the supply straps
-     - The final stage, copied by ``make views``
-     - Reads in OpenROAD with the kit's technology, cell and memory LEF.
-       The die is 216.864 x 325.35 um at the origin. It holds 251,033
-       instances (119,278 with signal pins, the others fill, tap and decap
-       cells), 131,218 signal nets and 402 pins. The instance and net
-       counts equal those of the netlist.
-   * - ``6_final.odb`` (in ``build/final``)
-     - Routed database
-     - The final stage
-     - Does not read in OpenROAD. It was written at database schema
-       revision 0.139, and the installed OpenROAD reads up to 0.129.
-       Integration must take the DEF instead.
-   * - ``agusan_slrx.lef``
-     - Abstract of the block
-     - The layout tool's abstract writer, with occupied layers blocked, in
-       the FAST and SS session
-     - Reads in OpenROAD. The size is 216.864 x 325.35 um, equal to the
-       die. All 402 pins match the DEF's pins in name, layer and rectangle:
-       273 on M4 at the west edge, 127 on M5 at the north edge, and VDD and
-       VSS as ten M7 straps each. Obstructions cover the whole die on M1 to
-       M7, which are all the layers that the DEF routes on, and on the
-       threshold-voltage layers.
+   * - View
+     - Read back with
+     - Result
+   * - ``agusan_slrx.def``, routed layout with fill, taps, decaps and supply
+       straps
+     - OpenROAD 26Q2, with the kit's technology, cell and memory LEF
+     - Die 216.864 x 325.35 um at the origin. 250,880 instances (114,747
+       with signal pins, the others fill, tap and decap cells), 127,023
+       signal nets and 402 pins, equal to the netlist's counts.
+   * - ``6_final.odb`` (in ``build/final``), routed database
+     - The place-and-route tool 0.25.0
+     - Schema revision 0.139. 250,880 instances, 127,023 signal nets, 402
+       pins and the die, all equal to the DEF.
+   * - ``agusan_slrx.lef``, abstract
+     - OpenROAD 26Q2
+     - 216.864 x 325.35 um, equal to the die. All 402 pins match the DEF's
+       in name, layer and rectangle: 273 on M4 at the west edge, 127 on M5
+       at the north edge, and VDD and VSS as ten M7 straps each.
+       Obstructions cover the die on M1 to M7, every layer that the DEF
+       routes on, and on the threshold-voltage layers.
    * - ``agusan_slrx.gds``
-     - Layout stream
-     - The GDS merge of the final stage, copied by ``make views``
-     - Reads in KLayout with one top cell, ``agusan_slrx``. The bounding
-       box is 0 0 216.864 325.35 um, equal to the die. It has 453 cells.
-       The 26 memories are placed as empty cells of their macro's name (20
-       fakeram_256x128, 4 fakeram_256x64 and 2 fakeram7_128x64), as
-       intended.
-   * - ``agusan_slrx.v``
-     - Netlist, physical cells included
-     - The final stage, copied by ``make views``
-     - Reads and links in OpenROAD with 251,033 instances, 131,218 nets and
-       400 ports (the DEF's pins without VDD and VSS). In OpenSTA the
-       decap, fill and tap masters have no timing view and are read as
-       empty boxes.
+     - KLayout 0.30
+     - One top cell, ``agusan_slrx``, with the die as its bounding box and
+       435 cells. The 26 memories are empty cells of their macro's name (20
+       fakeram_256x128, 4 fakeram_256x64, 2 fakeram7_128x64).
+   * - ``agusan_slrx.v``, netlist with the physical cells
+     - OpenROAD 26Q2
+     - Links with 250,880 instances, 127,023 nets and 400 ports (the DEF's
+       pins without VDD and VSS). OpenSTA reads the decap, fill and tap
+       cells as empty boxes.
    * - ``agusan_slrx.spef``
-     - Parasitics of the final extraction
-     - The final stage, copied by ``make views``
-     - Reads in OpenSTA against the netlist without a message in all six
-       flat sessions (one for each mode and corner).
-   * - ``agusan_slrx_fast.sdc``, ``agusan_slrx_slow.sdc``,
-       ``agusan_slrx_shift.sdc``
-     - Constraints of each mode, mapped to the netlist. Each port delay is
-       referred to one register clock pin at the mean clock arrival.
-     - Written from the SS session of each mode
-     - Each reads in OpenSTA against the netlist without a message, with
-       four clocks. Each file still holds the board's BUFx4 driving cell
-       and 5 fF load. It also holds a zero drive on every input, which the
-       model session added.
+     - OpenSTA
+     - Reads without a message in all six flat sessions.
+   * - ``agusan_slrx_<mode>.sdc``, three files
+     - OpenSTA
+     - Each reads without a message, with four clocks. Each holds the
+       derates and the 5 fF board load, and no driving cell. Each port
+       delay is referred to one register clock pin at the mean arrival.
    * - ``agusan_slrx_<mode>_<corner>.lib``, six files
-     - Timing model of the block for FAST, SLOW and SHIFT at SS and FF
-     - The layout tool's model writer, one mode and one corner a session,
-       with zero drive at the inputs
-     - Each reads in OpenSTA as the cell of a wrapper netlist. Its arcs
-       were compared with the block's port timing, as in the next table.
+     - OpenSTA, as the cell of a wrapper netlist
+     - Compared with the block's port timing, as in the next table.
 
-Each model was checked as follows. The model is instantiated in a wrapper.
-Its clocks are propagated, so that the clock tree path arcs add the
-insertion delay. Every data port is timed from or to an ideal edge of its
-board clock (clk_core ports against the clock selected in the mode), with
-zero input transition, a 5 fF output load and no clock uncertainty. The
-block is timed the same way flat, from the netlist, the SPEF and the mode's
-constraints without the port delays and the board drive, and with the
-constraints' own derates. This gives the setup and hold constraint of each
-input and the latest and earliest clock-to-output delay of each output,
-for rise and fall. A model arc fails when it differs from the flat figure
-by more than 5 ps or 2% of it, whichever is larger.
+Each model is instantiated in a wrapper. Its clocks are propagated, and its
+delay arcs take the block's derate as described above. Every data port is
+timed from or to an ideal edge of its board clock (clk_core ports against
+the clock selected in the mode), with zero input transition, a 5 fF output
+load and no clock uncertainty. The block is timed the same way flat, from
+the netlist, the SPEF and the mode's constraints without the port delays and
+the board drive, with the constraints' derates. This gives the setup and
+hold constraint of each input and the latest and earliest clock-to-output
+delay of each output, for rise and fall. A model arc fails when it differs
+from the flat figure by more than 5 ps or 2% of it, whichever is larger.
 
 .. list-table::
    :header-rows: 1
 
    * - Model
      - Arcs
-     - Input arcs beyond tolerance, largest
-     - Output arcs beyond tolerance, largest
-     - Output delay, model over flat (late, early)
+     - Largest input difference
+     - Largest output difference
+     - Beyond tolerance
    * - FAST, SS
      - 1,500
-     - 11, +14.7 ps (llr_ready hold fall, 180.7 against 166.0)
-     - 944, -32.4 ps (llr_data[138] late rise, 648.3 against 680.8)
-     - 0.9524, 1.0523
+     - +1.7 ps (ahb_haddr[9] setup rise)
+     - -0.7 ps (llr_data[50] late fall)
+     - 0
    * - FAST, FF
      - 1,500
-     - 4, +7.1 ps (llr_ready hold fall, 152.0 against 144.9)
-     - 944, -19.2 ps (llr_data[138] late rise, 387.3 against 406.4)
-     - 0.9531, 1.0528
+     - +0.8 ps (ahb_haddr[9] setup rise)
+     - +0.5 ps (ahb_hrdata[13] late fall)
+     - 0
    * - SLOW, SS
      - 1,500
-     - 10, +14.6 ps (llr_ready hold fall, 156.0 against 141.4)
-     - 944, -31.5 ps (llr_data[138] late rise, 624.7 against 656.2)
-     - 0.9524, 1.0523
+     - +1.7 ps (ahb_haddr[9] setup rise)
+     - -0.7 ps (llr_data[156] late fall)
+     - 0
    * - SLOW, FF
      - 1,500
-     - 4, +7.1 ps (llr_ready hold fall, 135.7 against 128.6)
-     - 944, -18.4 ps (llr_data[138] late rise, 371.7 against 390.1)
-     - 0.9532, 1.0527
+     - +0.8 ps (ahb_haddr[9] setup rise)
+     - +0.5 ps (ahb_hrdata[13] late fall)
+     - 0
    * - SHIFT, SS
      - 1,568
-     - 9, +11.8 ps (ahb_hsel hold rise, 123.9 against 112.1)
-     - 1,008, -36.7 ps (scan_out[5] late rise, 710.3 against 747.0)
-     - 0.9524, 1.0519
+     - -5.0 ps (ahb_hsel setup fall, 134.3 against 139.3)
+     - -5.9 ps (grid_ready late fall, 549.9 against 555.9)
+     - 1
    * - SHIFT, FF
      - 1,568
-     - 3, +5.2 ps (ahb_hsel hold rise, 113.1 against 107.9)
-     - 1,008, -21.5 ps (scan_out[5] late fall, 417.9 against 439.4)
-     - 0.9529, 1.0525
+     - -3.1 ps (ahb_hsel setup fall)
+     - -2.6 ps (grid_ready late fall)
+     - 0
 
-The input arcs agree except at six ports: ahb_hready, ahb_hsel,
-ahb_htrans[1], ahb_hwrite, ahb_hwdata[22] and llr_ready. At these ports
-the model asks for 5.0 to 14.7 ps more setup or hold than the block needs.
-These errors are pessimistic. ahb_htrans[0] is not connected and has no arc
-in either timing. In SHIFT, rst_n, hresetn and test_mode are held by case
-analysis and have no arc in either timing.
+The place-and-route tool can time the inputs of a gate that carry one signal
+as switching together, while sign-off times them one at a time. The models
+are written with the latter. With the former, ten input arcs at six ports
+asked up to 21.8 ps more setup or hold than the flat timing (ahb_hsel hold
+fall at FAST and SS, -23.4 ps against -45.2 ps).
 
-Every output arc of every model is 4.7% to 4.8% short late and 5.2% to
-5.3% long early. The model's clock-to-output arcs leave out the block's
-on-chip variation derate (1.05 late and 0.95 early on cells and nets),
-while its input arcs include it. At chip level these output arcs are
-optimistic for both setup and hold, unless the chip's constraints derate
-the block's cell by the same factors. With that derate applied to the
-model at FAST and SS, every output arc agreed within tolerance (largest
-difference -8.4 ps, llr_data[159] early rise). The SDC files carry the board's BUFx4 driving cell and 5 fF load, which the
-chip replaces with its own. The models are released with
-this finding open (views-check in the open items): until they are written
-again with the derate in the output arcs, the chip must derate the block's
-output arcs by 1.05 late and 0.95 early, and leave its input arcs as they
-are.
+The one arc beyond tolerance, ahb_hsel setup fall at SHIFT and SS, is 5.04
+ps short against a limit of 5.0 ps, so ``make views-check`` still fails on
+it. In SHIFT, test_mode, rst_n and hresetn are held by case analysis, and
+OpenSTA still counts the slew of a held gate input into the gate's output
+slew, while the model writer does not. A held input cannot switch, so the
+model is the closer of the two, but in SHIFT it is up to 5.9 ps faster than
+the block's sign-off timing. Against the 10 ns scan_clk period this is
+immaterial. These three inputs have no arc in SHIFT in either timing, and
+ahb_htrans[0], which is not connected, has none in any mode.
+
+A model with one arc changed by 20 ps (llr_data[138] late rise at FAST and
+SS) fails the check with a difference of +20.5 ps against a limit of 12.0
+ps.
 
 No port's cone of logic contains a memory, so no figure in the two tables
 rests on the memories' typical-only timing views, and none of them is an

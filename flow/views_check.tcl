@@ -14,15 +14,41 @@ proc need {path} {
     return $path
 }
 
-# the routed database
+# The routed database, read by the tool that wrote it, against the DEF. The file begins with its
+# schema revision (major, minor), which an older OpenROAD refuses.
 if {$step eq "database"} {
-    if {[catch {read_db [need $::env(FINAL_DB)]} message]} {
-        puts "views: FAIL database $::env(FINAL_DB): $message"
+    set path [need $::env(FINAL_DB)]
+    set stream [open $path rb]
+    binary scan [read $stream 16] x8iuiu major minor
+    close $stream
+    if {[catch {read_db $path} message]} {
+        puts "views: FAIL database $path: $message"
         exit 1
     }
+    puts "views: database read by [ord::openroad_git_describe] [ord::openroad_version], schema revision $major.$minor"
     set block [ord::get_db_block]
     set die [$block getDieArea]
-    puts "views: database [llength [$block getInsts]] instances, die [ord::dbu_to_microns [$die dx]] x [ord::dbu_to_microns [$die dy]] um"
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} { incr nets }
+    }
+    set database [list [llength [$block getInsts]] $nets [llength [$block getBTerms]] \
+        [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+        [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+    set stream [open [need $::env(LAYOUT_COUNTS)]]
+    set layout [read -nonewline $stream]
+    close $stream
+    set names {instances {signal nets} pins {die x0} {die y0} {die x1} {die y1}}
+    foreach name $names value $database expected $layout {
+        if {$value != $expected} { fail "database $name $value, DEF $expected" }
+    }
+    lassign $database insts nets pins x0 y0 x1 y1
+    puts "views: database $insts instances, $nets signal nets, $pins pins, die $x0 $y0 $x1 $y1 um"
+    if {$failures} {
+        puts "views: database and DEF differ in $failures of [llength $names] figures"
+        exit 1
+    }
+    puts "views: database and DEF agree"
     exit 0
 }
 
@@ -171,6 +197,11 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} { incr nets }
 }
 puts "views: layout [llength [$block getInsts]] instances ($logical with signal pins, others $physical), $nets signal nets, [llength [$block getBTerms]] ports"
+set stream [open $::env(LAYOUT_COUNTS) w]
+puts $stream [list [llength [$block getInsts]] $nets [llength [$block getBTerms]] \
+    [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+close $stream
 puts "views: netlist $netlist_insts instances, $netlist_nets nets, $netlist_ports ports"
 if {[llength [$block getInsts]] != $netlist_insts} { fail "layout has [llength [$block getInsts]] instances, netlist $netlist_insts" }
 if {$nets != $netlist_nets} { fail "layout has $nets signal nets, netlist $netlist_nets" }

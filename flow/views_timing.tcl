@@ -78,6 +78,18 @@ if {$side in {flat sdc}} {
     # propagated clock.
     set_propagated_clock [all_clocks]
     set_load 5.0 [all_outputs]
+
+    # The chip derates the model's delay arcs as it does its own cells, here with the block's own
+    # factors. Its setup and hold arcs already hold the derate of the paths inside the block.
+    set derates {}
+    foreach line $sdc_lines {
+        if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> kind factor]} {
+            set_timing_derate -cell_delay -$kind $factor
+            dict set derates $kind $factor
+        }
+    }
+    if {[dict size $derates] != 2} { error "views: no early and late derate in $sdc_file" }
+    puts "views: model delay arcs derated by [dict get $derates late] late and [dict get $derates early] early"
 }
 
 # uncertainty belongs to the chip's constraints, not to the block's arcs
