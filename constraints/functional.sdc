@@ -12,9 +12,10 @@ set_case_analysis 0 [get_ports test_mode]
 # no scan shift in functional modes
 set_case_analysis 0 [get_ports scan_en]
 # The rate select is a register behind a synchronizer and a clock gate. The idle gate's output is held
-# at 0 where it enters the OR. A constant on the gate's enable would stop OpenSTA from passing the live
-# clock as well, and clock groups would need both clocks on the mux output, which the tree builder refuses.
-set_case_analysis 0 [get_pins [dict get $mux_leg $idle_master]]
+# at 1, its value while its enable is low, where it enters the combining NAND. A constant on the gate's
+# enable would stop OpenSTA from passing the live clock as well, and clock groups would need both clocks
+# on the mux output, which the tree builder refuses.
+set_case_analysis 1 [get_pins [dict get $mux_leg $idle_master]]
 
 # stream ports, against the mean clk_core arrival at the registers
 set core_reference [at_mean_arrival clk_core]

@@ -135,8 +135,50 @@ Clock phases
 The specification allows no clk_core phase shorter than 476 ps, half a
 1,050 MHz period. The zero-delay runs (unit benches, the mode-switch run on
 the final netlist) check the mux logic: no phase is shorter at a switch.
-The timed run (``make modeswitch-timed``, SDF of the final layout at SS and
-FF) and static timing (``make clock-duty``) also count the clock path's
-delays. Its cells fall more slowly than they rise, so with a 50% duty
-clk_fast the low phase shrinks by the path's duty-cycle distortion. That
-miss is open, with its figures, in signoff/pending.
+The clock unit bench was seen to fail on a mux whose fast enable latch was
+replaced by a wire (a 0 ps high phase at the first switch, all three
+seeds).
+
+The timed run (``make modeswitch-timed``) and static timing
+(``make clock-duty``) also count the clock path's delays. Every buffer and
+mux cell of the kit falls more slowly than it rises, so with a 50% duty
+clk_fast a chain of them shortens the low phase. The clock mux and the
+clk_core test mux are therefore built of NAND pairs, and the flow turns the
+trunk below each board clock pin and the top two levels of the clk_core
+tree into inverter pairs. What is left comes from the lower tree levels,
+which differ from sink to sink, and keeps the shortest phase at the
+registers 4 to 7 ps under 476 ps. That miss is open, with its figures, in
+signoff/pending.
+
+Timed mode-switch run
+~~~~~~~~~~~~~~~~~~~~~
+
+The timed run simulates the final netlist with the layout's delays (SDF at
+SS with the late values, at FF with the early ones) through all eight rate
+switches of the ``rate`` case. It drives and samples the stream ports as
+the neighbouring blocks do under the port constraints. The neighbour's
+clock edge is placed at the mean clk_core arrival at the block's registers
+after the board clock edge. For clk_fast this is the arrival that the
+layout's timing writes beside each delay file, and for clk_slow it is that
+arrival plus the difference between the two legs of the clock mux, traced
+in the same delay file. The rate of each neighbour edge is taken before the
+edge, so a switch never pairs one clock's edge with the other clock's
+budgets.
+
+The grid inputs and llr_ready change at the input budget after that edge
+(380 ps in FAST, 815 ps in SLOW). llr_valid, llr_data, llr_count, llr_last
+and grid_ready are captured at the neighbour's next edge and must hold from
+the output budget before it (430 ps in FAST, 915 ps in SLOW) up to the
+edge. A move of any output bit inside that window fails the run, and a
+move outside it does not. Moves within one core period of a change of
+rst_n are not judged, because rst_n asserts asynchronously and is bounded
+only to that period.
+
+The run passes when every LLR beat matches the reference bit-exactly
+across at least six rate switches, no output moves inside its window and
+no phase of the clock mux output or clk_core is shorter than 476 ps. The
+window check was seen to fail on a delay file in which one llr_data output
+buffer was made 500 ps slower (1,566 moves inside the window, with every
+LLR beat still matching). The sign-off bench's own runs on the RTL keep
+their rule that outputs move only on the clock edge, since the timed
+sampling is compiled only into the timed run.

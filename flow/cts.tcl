@@ -25,6 +25,41 @@ read_sdc -mode $tree_mode constraints/$tree_mode.sdc
 # the nearest leaf and 250 ps late.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+source flow/clock_pairs.tcl
+
+# The tree builder balances the clock mux's flip-flops and enable latches with the registers, 250 ps
+# behind their NAND gates, which leaves the gating check 124 ps at SS in every mode. Their inputs are
+# asynchronous but for the paths among them, so each side's flops and latch take its gate's clock net
+# instead, as inside a clock gate cell, and buffers left without a load go.
+set block [ord::get_db_block]
+set removed 0
+foreach {gate patterns} $clock_mux_islands {
+    set gate_net [[[$block findInst $gate] findITerm A] getNet]
+    set island {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend island $inst }
+        }
+    }
+    foreach inst $island {
+        set clock_pin [$inst findITerm CLK]
+        set old_net [$clock_pin getNet]
+        if {$old_net eq $gate_net} continue
+        $clock_pin disconnect
+        $clock_pin connect $gate_net
+        puts "cts: [$inst getName] clocked from [$gate_net getName]"
+        while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+            set driver [[lindex [$old_net getITerms] 0] getInst]
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+            incr removed
+            set old_net $input
+        }
+    }
+}
+puts "cts: $removed clock buffers left without a load removed"
 write_db $build/4_1_tree.odb
 
 # every mode at every corner, port budgets behind the tree

@@ -6,8 +6,8 @@ read_sdc constraints/fast.sdc
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*}
 
-# The clock gates, the OR and both test muxes stand fixed at the die centre, so that the tree has
-# the same reach to every corner of the core.
+# The clock mux and both test muxes stand fixed at the die centre, so that the tree has the same
+# reach to every corner of the core. They go in signal order, so each NAND drives the one beside it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -34,8 +34,9 @@ set tap_distance 25.0
 # placement
 set place_density 0.72
 set place_setup_margin 0.0
-set clock_mux_cells {u_clk_rst/u_clk_mux/u_fast_gate/u_icg u_clk_rst/u_clk_mux/u_slow_gate/u_icg
-    u_clk_rst/u_clk_mux/u_mux_or u_clk_rst/u_core_tmux u_clk_rst/u_hclk_tmux}
+set clock_mux_cells {u_clk_rst/u_clk_mux/u_fast_latch u_clk_rst/u_clk_mux/u_slow_latch
+    u_clk_rst/u_clk_mux/u_slow_nand u_clk_rst/u_clk_mux/u_fast_nand u_clk_rst/u_clk_mux/u_mux_or
+    u_clk_rst/u_core_tmux_func u_clk_rst/u_core_tmux u_clk_rst/u_core_tmux_scan u_clk_rst/u_hclk_tmux}
 set threads 8
 
 # modes
@@ -46,6 +47,15 @@ set tree_mode shift
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_max_skew 50.0
+set clock_pair_cells {BUFx16f_ASAP7_75t_SL INVx13_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL INVx11_ASAP7_75t_SL
+    BUFx12_ASAP7_75t_SL INVx11_ASAP7_75t_SL BUFx8_ASAP7_75t_SL INVx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL INVx4_ASAP7_75t_SL}
+set clock_pair_starts {clk_fast 0 clk_slow 0 u_clk_rst/u_core_tmux/Y 1}
+set clock_narrow_start u_clk_rst/u_core_tmux/Y
+set clock_narrow_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_mux_islands {
+    u_clk_rst/u_clk_mux/u_fast_nand {u_clk_rst/u_clk_mux/u_fast_latch u_clk_rst/u_clk_mux/fast_*}
+    u_clk_rst/u_clk_mux/u_slow_nand {u_clk_rst/u_clk_mux/u_slow_latch u_clk_rst/u_clk_mux/slow_*}
+}
 set clock_wire_layer M5
 set clock_trunk_layers M5-M7
 set cts_setup_margin 0.0

@@ -9,8 +9,10 @@ module clk_mux (
 
   logic fast_meta;
   logic slow_meta;
-  logic fast_gclk;
-  logic slow_gclk;
+  logic fast_enable;
+  logic slow_enable;
+  logic fast_gclk_n;
+  logic slow_gclk_n;
 
   // each side enables only once the other side's final enable has fallen
   always_ff @(posedge clk_fast) begin
@@ -23,24 +25,37 @@ module clk_mux (
     slow_on   <= slow_meta;
   end
 
-  // the gates are bypassed by the test mux, so their test pins stay low
-  clock_gate u_fast_gate (
-    .clk     (clk_fast),
-    .en      (fast_on),
-    .test_en (1'b0),
-    .gclk    (fast_gclk)
+  // enable latches, open while their clock is low
+  DLLx1_ASAP7_75t_SL u_fast_latch (
+    .CLK (clk_fast),
+    .D   (fast_on),
+    .Q   (fast_enable)
   );
 
-  clock_gate u_slow_gate (
-    .clk     (clk_slow),
-    .en      (slow_on),
-    .test_en (1'b0),
-    .gclk    (slow_gclk)
+  DLLx1_ASAP7_75t_SL u_slow_latch (
+    .CLK (clk_slow),
+    .D   (slow_on),
+    .Q   (slow_enable)
   );
 
-  OR2x2_ASAP7_75t_SL u_mux_or (
-    .A (fast_gclk),
-    .B (slow_gclk),
+  // The gates and the OR are NANDs of one type, the clock on pin A and one NAND input as load. Each
+  // clock edge then passes one falling and one rising stage, so the path adds no duty-cycle
+  // distortion of its own.
+  NAND2x2_ASAP7_75t_SL u_fast_nand (
+    .A (clk_fast),
+    .B (fast_enable),
+    .Y (fast_gclk_n)
+  );
+
+  NAND2x2_ASAP7_75t_SL u_slow_nand (
+    .A (clk_slow),
+    .B (slow_enable),
+    .Y (slow_gclk_n)
+  );
+
+  NAND2x2_ASAP7_75t_SL u_mux_or (
+    .A (fast_gclk_n),
+    .B (slow_gclk_n),
     .Y (clk_out)
   );
 

@@ -18,6 +18,8 @@ module clk_rst (
 
   logic mux_clk;
   logic func_mode;
+  logic core_func_n;
+  logic core_scan_n;
   logic core_rst_sync;
   logic bus_rst_sync;
 
@@ -33,12 +35,23 @@ module clk_rst (
   // test muxes
   assign func_mode = ~test_mode;
 
-  AO22x2_ASAP7_75t_SL u_core_tmux (
-    .A1 (mux_clk),
-    .A2 (func_mode),
-    .B1 (scan_clk),
-    .B2 (test_mode),
-    .Y  (clk_core)
+  // clk_core's test mux as a pair of NAND stages, like the clock mux ahead of it
+  NAND2x2_ASAP7_75t_SL u_core_tmux_func (
+    .A (mux_clk),
+    .B (func_mode),
+    .Y (core_func_n)
+  );
+
+  NAND2x2_ASAP7_75t_SL u_core_tmux_scan (
+    .A (scan_clk),
+    .B (test_mode),
+    .Y (core_scan_n)
+  );
+
+  NAND2x2_ASAP7_75t_SL u_core_tmux (
+    .A (core_func_n),
+    .B (core_scan_n),
+    .Y (clk_core)
   );
 
   AO22x2_ASAP7_75t_SL u_hclk_tmux (

@@ -72,6 +72,11 @@ reason = "the mux reports each side's enable to the sequencer through a two-stag
 
 # structure
 [[allow]]
+what = "latch"
+names = ["u_clk_rst.u_clk_mux.u_fast_latch", "u_clk_rst.u_clk_mux.u_slow_latch"]
+reason = "each clock mux enable passes a latch that is open while its clock is low, so its NAND gate sees it change only in the low phase"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave takes SEQ and NONSEQ alike, so only htrans[1] is read"

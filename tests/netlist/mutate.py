@@ -3,7 +3,8 @@
 
   hresp_open     the cell that drives ahb_hresp loses its input net, so the port goes unknown
   hresp_flipped  that cell becomes a buffer where it was an inverter, or the reverse
-  fast_gate_and  the fast clock gate of the clock mux becomes a plain AND of clock and enable
+  fast_gate_and  the fast clock gate of the clock mux loses its enable latch, so the enable reaches
+                 its NAND in either clock phase
 """
 import re
 import sys
@@ -42,11 +43,11 @@ def main():
         text = replace(text, match, cell, pins)
     elif kind == "fast_gate_and":
         for match, pins in instances(text):
-            if "u_clk_mux/u_fast_gate/u_icg" in match.group(2):
-                text = replace(text, match, "AND2x2_ASAP7_75t_SL", {"A": pins["CLK"], "B": pins["ENA"], "Y": pins["GCLK"]})
+            if "u_clk_mux/u_fast_latch" in match.group(2):
+                text = replace(text, match, "BUFx2_ASAP7_75t_SL", {"A": pins["D"], "Y": pins["Q"]})
                 break
         else:
-            sys.exit("mutate: no fast clock gate")
+            sys.exit("mutate: no fast clock gate latch")
     else:
         sys.exit(f"mutate: unknown kind {kind}")
     open(target, "w").write(text)

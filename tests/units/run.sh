@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=${1:-build/units}
 mkdir -p "$out"
 
-cells="tb/cells/ICGx1_ASAP7_75t_SL.sv tb/cells/OR2x2_ASAP7_75t_SL.sv tb/cells/AO22x2_ASAP7_75t_SL.sv"
+cells="tb/cells/ICGx1_ASAP7_75t_SL.sv tb/cells/DLLx1_ASAP7_75t_SL.sv tb/cells/NAND2x2_ASAP7_75t_SL.sv tb/cells/AO22x2_ASAP7_75t_SL.sv"
 clocks="rtl/sync_bit.sv rtl/clock_gate.sv rtl/clk_mux.sv rtl/clk_rst.sv"
 declare -A files=(
   [tb_clk_rst]="$clocks $cells tests/units/tb_clk_rst.sv"

@@ -1,9 +1,9 @@
-module OR2x2_ASAP7_75t_SL (
+module NAND2x2_ASAP7_75t_SL (
   input  logic A,
   input  logic B,
   output logic Y
 );
 
-  assign Y = A | B;
+  assign Y = ~(A & B);
 
 endmodule
