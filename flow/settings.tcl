@@ -65,8 +65,9 @@ set hold_margin 5.0
 set route_adjustment 0.25
 set route_setup_margin 0.0
 
-# repair on extracted parasitics
-set eco_hold_margin 5.0
+# Repair on extracted parasitics. Sign-off reads hold at FF up to 6.4 ps below the flow's own
+# timing, at SRAM data pins, so the routed repair keeps 10 ps.
+set eco_hold_margin 10.0
 
 # fill
 set fill_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
