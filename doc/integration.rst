@@ -10,8 +10,8 @@ Outline and pins
 
 The block is a 3:2 rectangle with its long edge west, 216.864 x 325.35 um
 (70,557 um2), with a core of 214.704 x 323.19 um. These are the figures of
-the released layout (commit 1f09855), fixed at RTL freeze from 63%
-utilization of the frozen netlist. The grid and LLR pins are on M4 on the
+both releases (layouts of commits 1f09855 and d594cd7), fixed at RTL freeze
+from 63% utilization of the frozen netlist. The grid and LLR pins are on M4 on the
 west edge, and every other pin is on M5 on the north edge. The interface
 specification (section Pin order) gives the grid and LLR pins one by one.
 
@@ -75,11 +75,11 @@ Every port is characterized with a BUFx4 driver and a 5 fF load, and every
 port has its own buffer inside the block.
 
 The clk_core tree is built for at most 380 ps of insertion from either PLL
-pin, to balance with the neighbours. On the released layout, with
+pin, to balance with the neighbours. On the layout of release 1.1, with
 parasitics extracted by sign-off, the clock arrives at the port registers
 as follows (mean over the registers of each port group). The skew of
-clk_core over all its flops is 25.2 ps at SS in both functional modes, and
-its insertion from the PLL pins 351.2 ps (clk_fast) and 341.5 ps
+clk_core over all its flops is 38.9 ps at SS in both functional modes, and
+its insertion from the PLL pins 342.0 ps (clk_fast) and 339.1 ps
 (clk_slow).
 
 .. list-table::
@@ -90,25 +90,26 @@ its insertion from the PLL pins 351.2 ps (clk_fast) and 341.5 ps
      - TT
      - FF
    * - clk_core in FAST, from clk_fast
-     - 319 ps
-     - 249 ps
-     - 212 ps
+     - 293 ps
+     - 230 ps
+     - 197 ps
    * - clk_core in SLOW, from clk_slow
-     - 309 ps
-     - 238 ps
-     - 201 ps
+     - 288 ps
+     - 226 ps
+     - 194 ps
    * - hclk
-     - 190 ps
-     - 147 ps
-     - 124 ps
+     - 170 ps
+     - 129 ps
+     - 108 ps
    * - scan_clk in SHIFT
-     - 335 ps
-     - 260 ps
-     - 219 ps
+     - 306 ps
+     - 234 ps
+     - 196 ps
 
-The spread of those arrivals is at most 10 ps for the clk_core ports and
-2 ps for the AHB ports. With these budgets every mode meets its port
-timing at every corner. The tightest port paths are the LLR outputs:
+The registers of each port group lie within 22.7 ps of its mean arrival
+(sign-off's port skew), inside the 30 ps that sign-off allows. With these
+budgets every mode meets its port timing at every corner. The tightest port
+paths are the stream outputs:
 
 .. list-table::
    :header-rows: 1
@@ -117,14 +118,14 @@ timing at every corner. The tightest port paths are the LLR outputs:
      - FAST
      - SLOW
      - SHIFT
-   * - output setup at SS (llr_data)
-     - +145 ps
-     - +710 ps
-     - +4.3 ns (scan_out)
-   * - output hold at FF (llr_data)
-     - +57 ps
-     - +57 ps
-     - +57 ps
+   * - output setup at SS
+     - +146 ps (grid_ready)
+     - +711 ps (grid_ready)
+     - +4.3 ns (ahb_hrdata[14])
+   * - output hold at FF (llr_data[138])
+     - +59 ps
+     - +59 ps
+     - +59 ps
 
 Paths that start or end at an SRAM are timed on the memories' typical
 views, so their slack is an estimate at SS and FF.
@@ -140,8 +141,8 @@ integration uses (OpenROAD for the abstract, layout and netlist, OpenSTA for
 the models and constraints, KLayout for the GDS) and reads the routed
 database with the place-and-route tool that wrote it. It fails on any load
 error, missing file or disagreement. The figures below come from
-``make views-check`` on the views that ``make views`` wrote from the layout
-of commit 4ae1501.
+``make views-check`` in the run ``signoff-d594cd7`` (``make signoff``), on
+the views of release 1.1.
 
 The models treat the on-chip variation derate of the block's constraints
 (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the SRAMs) as
@@ -177,12 +178,12 @@ same layout.
    * - ``agusan_slrx.def``, routed layout with fill, taps, decaps and supply
        straps
      - OpenROAD 26Q2, with the kit's technology, cell and memory LEF
-     - Die 216.864 x 325.35 um at the origin. 250,880 instances (114,747
-       with signal pins, the others fill, tap and decap cells), 127,023
+     - Die 216.864 x 325.35 um at the origin. 251,261 instances (116,080
+       with signal pins, the others fill, tap and decap cells), 128,851
        signal nets and 402 pins, equal to the netlist's counts.
    * - ``6_final.odb`` (in ``build/final``), routed database
      - The place-and-route tool 0.25.0
-     - Schema revision 0.139. 250,880 instances, 127,023 signal nets, 402
+     - Schema revision 0.139. 251,261 instances, 128,851 signal nets, 402
        pins and the die, all equal to the DEF.
    * - ``agusan_slrx.lef``, abstract
      - OpenROAD 26Q2
@@ -194,11 +195,11 @@ same layout.
    * - ``agusan_slrx.gds``
      - KLayout 0.30
      - One top cell, ``agusan_slrx``, with the die as its bounding box and
-       435 cells. The 26 memories are empty cells of their macro's name (20
+       448 cells. The 26 memories are empty cells of their macro's name (20
        fakeram_256x128, 4 fakeram_256x64, 2 fakeram7_128x64).
    * - ``agusan_slrx.v``, netlist with the physical cells
      - OpenROAD 26Q2
-     - Links with 250,880 instances, 127,023 nets and 400 ports (the DEF's
+     - Links with 251,261 instances, 128,851 nets and 400 ports (the DEF's
        pins without VDD and VSS). OpenSTA reads the decap, fill and tap
        cells as empty boxes.
    * - ``agusan_slrx.spef``
@@ -234,33 +235,33 @@ from the flat figure by more than 5 ps or 2% of it, whichever is larger.
      - Beyond tolerance
    * - FAST, SS
      - 1,500
-     - +1.7 ps (ahb_haddr[9] setup rise)
-     - -0.7 ps (llr_data[50] late fall)
+     - -2.6 ps (scan_in[1] hold fall)
+     - -2.1 ps (grid_ready late fall)
      - 0
    * - FAST, FF
      - 1,500
-     - +0.8 ps (ahb_haddr[9] setup rise)
-     - +0.5 ps (ahb_hrdata[13] late fall)
+     - -1.0 ps (scan_in[15] hold rise)
+     - +0.6 ps (llr_data[100] early fall)
      - 0
    * - SLOW, SS
      - 1,500
-     - +1.7 ps (ahb_haddr[9] setup rise)
-     - -0.7 ps (llr_data[156] late fall)
+     - -3.0 ps (scan_in[1] hold fall)
+     - -2.5 ps (grid_ready late fall)
      - 0
    * - SLOW, FF
      - 1,500
-     - +0.8 ps (ahb_haddr[9] setup rise)
-     - +0.5 ps (ahb_hrdata[13] late fall)
+     - -1.1 ps (scan_in[5] hold rise)
+     - -0.7 ps (llr_data[13] late rise)
      - 0
    * - SHIFT, SS
      - 1,568
-     - -5.0 ps (ahb_hsel setup fall, 134.3 against 139.3)
-     - -5.9 ps (grid_ready late fall, 549.9 against 555.9)
-     - 1
+     - -3.2 ps (ahb_hwdata[2] setup fall)
+     - -6.4 ps (grid_ready late fall, 537.3 against 543.7)
+     - 0
    * - SHIFT, FF
      - 1,568
-     - -3.1 ps (ahb_hsel setup fall)
-     - -2.6 ps (grid_ready late fall)
+     - -1.3 ps (ahb_haddr[3] setup fall)
+     - -2.4 ps (grid_ready late fall)
      - 0
 
 The place-and-route tool can time the inputs of a gate that carry one signal
@@ -269,17 +270,19 @@ are written with the latter. With the former, ten input arcs at six ports
 asked up to 21.8 ps more setup or hold than the flat timing (ahb_hsel hold
 fall at FAST and SS, -23.4 ps against -45.2 ps).
 
-The one arc beyond tolerance, ahb_hsel setup fall at SHIFT and SS, is 5.04
-ps short against a limit of 5.0 ps, so ``make views-check`` still fails on
-it. In SHIFT, test_mode, rst_n and hresetn are held by case analysis, and
+In SHIFT, test_mode, rst_n and hresetn are held by case analysis, and
 OpenSTA still counts the slew of a held gate input into the gate's output
 slew, while the model writer does not. A held input cannot switch, so the
-model is the closer of the two, but in SHIFT it is up to 5.9 ps faster than
+model is the closer of the two, but in SHIFT it is up to 6.4 ps faster than
 the block's sign-off timing. Against the 10 ns scan_clk period this is
-immaterial. These three inputs have no arc in SHIFT in either timing, and
-ahb_htrans[0], which is not connected, has none in any mode.
+immaterial. On the views of commit 4ae1501 the same cause put one arc
+(ahb_hsel setup fall at SHIFT and SS) 5.04 ps off, just beyond the limit,
+and on release 1.1 every arc is within it. These three inputs have no arc
+in SHIFT in either timing, and ahb_htrans[0], which is not connected, has
+none in any mode.
 
-A model with one arc changed by 20 ps (llr_data[138] late rise at FAST and
+On the views of commit 4ae1501, a model with one arc changed by 20 ps
+(llr_data[138] late rise at FAST and
 SS) fails the check with a difference of +20.5 ps against a limit of 12.0
 ps.
 
@@ -358,11 +361,11 @@ The block's supply pins are its M7 straps (VDD and VSS), ten of each at a
 21.6 um pitch. M5 and M6 straps and the M1 and M2 rails lie below, and
 every macro's M4 supply pins are joined by M5 straps over it. The drop limit
 of 3% per rail is the block's own share. Sign-off's static analysis of the
-released layout at SS, fed at the M7 pins, gives 1.22% on VDD and 1.22% on
-VSS (7.7 mV).
+layout of release 1.1 at SS, fed at the M7 pins, gives 1.54% on VDD
+(9.7 mV) and 1.43% on VSS (9.0 mV).
 
-Power on the sustained workload is 137.4 mW at SS in FAST, of which the
-memories take 104.9 mW and leakage 4.7 mW. Both figures are estimates,
+Power on the sustained workload is 137.8 mW at SS in FAST, of which the
+memories take 104.9 mW and leakage 4.9 mW. Both figures are estimates,
 because the memories' power is taken from the specification (1.2 mW per
 256x128, 0.7 mW per 256x64 and 0.4 mW per 128x64 at 1.05 GHz) and not from
 a model.
