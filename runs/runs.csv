@@ -48,3 +48,12 @@ signoff-4ae1501,4ae1501,final,fast,26.7,0.0,6.9,,0,,make signoff on a clean clon
 signoff-4ae1501,4ae1501,final,slow,532.0,0.0,6.9,,0,,make signoff; own checks: clock-duty and modeswitch-timed open (shortest clk_core phase 451.3 ps at SS)
 signoff-4ae1501,4ae1501,final,shift,532.0,0.0,6.9,,0,,make signoff; reset sweep 12 of 12 on the final netlist
 drc-4ae1501-seeds,4ae1501,final,,,,,,0,,sign-off drc --seed 1 and 2 on the layout of signoff-4ae1501; with its default draw 271 distinct windows of 726; no judged marker
+phase-a,79505aa,final,fast,1.4,0.0,8.2,,,,flow's report; attempt a of runs/2026-12-24-clock-phase.rst; shortest clk_core phase at the registers 457.9 ps SS / 467.4 ps FF; skew 29.2 ps; slow and shift +126.8 ps
+phase-b,79505aa,final,fast,11.1,0.0,7.7,,,,flow's report; attempt b; registers 469.6 / 471.4 ps; skew 40.7 ps; slow and shift +128.0 ps (latch gating check)
+phase-b3,79505aa,final,fast,10.5,0.0,7.8,,,,flow's report; attempt b with the mux clocked from its gates; registers 469.1 / 471.6 ps; skew 38.9 ps; sign-off hold FF +1.4 ps; SS LLRs bit-exact in the timed run
+phase-b4,d594cd7,final,fast,10.5,0.0,10.3,,,,flow's report; routed repair hold margin 10 ps; 710 hold buffers; sign-off hold FF +10.4 ps; same DEF as signoff-d594cd7
+signoff-d594cd7,d594cd7,final,fast,17.4,0.0,10.4,,0,,make signoff on a clean clone; SIGNOFF PASS 28 checks; hold worst of SS and FF; TT +249.3 FF +306.2
+signoff-d594cd7,d594cd7,final,slow,324.8,0.0,10.4,,0,,make signoff; slow and shift worst path is the clock mux enable latch's half-cycle check
+signoff-d594cd7,d594cd7,final,shift,324.8,0.0,10.4,,0,,make signoff; own checks: clock-duty and modeswitch-timed open (469.1 ps at the registers at SS)
+drc-d594cd7-seeds,d594cd7,final,,,,,,0,,sign-off drc --seed 1 to 4 on the layout of signoff-d594cd7; with its default draw 312 distinct windows of 726; no judged marker
+release-1.1,d594cd7,final,fast,17.4,0.0,10.4,,0,,signoff run --release on the layout of signoff-d594cd7; SIGNOFF PASS 29 checks; record equal
