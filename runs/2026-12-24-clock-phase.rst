@@ -148,7 +148,7 @@ Timed run on the layout of run b3
 ---------------------------------
 
 ``tools/timedsim.sh`` with the delay files of the layout, the neighbours' edges at clk_core's mean
-register arrival after each mux output edge (doc/verification.rst gives the rule)::
+register arrival after each mux output edge (verification notes, section Timed mode-switch run)::
 
     SS timed: 8 rate switches, 2917 of 2917 beats, 0 beat failures, 15960 of 15960 REs
     SS timed: clock mux output, steady: shortest high 0.4737 ns, shortest low 0.4787 ns

@@ -83,7 +83,7 @@ Release 1.1 is tag v1.1, the layout of commit d594cd7. It carries the fix
 of finding V1 (commit 4ae1501) and a clock path built for duty cycle: the
 clock mux's gates and OR and clk_core's test mux are NAND pairs, and the
 flow turns the top of each clock trunk and of the clk_core tree into
-inverter pairs (runs/2026-12-24-clock-phase.rst). `make signoff` on a clean
+inverter pairs (run record of the clock phase attempts). `make signoff` on a clean
 clone ended in SIGNOFF PASS (28 checks passed), and the release run on that
 layout in SIGNOFF PASS with the release bars (29 checks passed, every
 figure equal to the record). Release 1.0 is tag v1.0 (commit f99c2a9), the
