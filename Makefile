@@ -353,6 +353,28 @@ signoff: all
 	@! grep -q -e FAIL -e "exit [^0]" $(BUILD)/signoff/own.txt || { echo "signoff: a step failed"; exit 1; }
 	@echo "signoff: SIGNOFF PASS and every own check passed"
 
+# Power of the signed-off layout in each mode at SS and TT, on the workload's activity from the
+# last whole sign-off run (slow mode at the same activity per cycle), split by unit, clock network
+# and register group; then sign-off's power on the idle window at the workload's end.
+POWER_SCENES := SS/fast TT/fast SS/slow TT/slow
+.PHONY: power-modes power-idle
+power-modes:
+	test -s $(BUILD)/signoff/$(TOP)/activity/activity.tcl -a -s $(BUILD)/signoff/$(TOP)/layout/final.odb
+	mkdir -p $(BUILD)/power
+	for scene in $(POWER_SCENES); do \
+	    POWER_CORNER=$${scene%/*} POWER_MODE=$${scene#*/} POWER_OUT=$(BUILD)/power/$${scene%/*}_$${scene#*/} \
+	        openroad -threads 4 -no_init -no_splash -exit flow/power.tcl > $(BUILD)/power/$${scene%/*}_$${scene#*/}.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	for scene in $(POWER_SCENES); do \
+	    scale=1; if [ $${scene#*/} = slow ]; then scale=$$(awk "BEGIN { print 491.52 / 1050 }"); fi; \
+	    python3 flow/power_split.py $(BUILD)/power/$${scene%/*}_$${scene#*/} --scale $$scale \
+	        > $(BUILD)/power/$${scene%/*}_$${scene#*/}/split.txt || exit 1; \
+	    head -12 $(BUILD)/power/$${scene%/*}_$${scene#*/}/split.txt; \
+	done
+
+power-idle: $(FINAL_DEF)
+	signoff run signoff/$(TOP)_idle.toml --only power --out $(BUILD)/signoff/idle
+
 # the pin order tables of the interface specification against flow/pins.py, and against the pin
 # positions of a DEF when PINS_DEF names one
 INTERFACE_DOC ?= doc/interface.rst
