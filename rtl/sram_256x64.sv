@@ -7,12 +7,23 @@ module sram_256x64 (
   output logic [63:0] rd
 );
 
+  // the memory is clocked only in cycles that read or write it; its test pin stays low, since
+  // no memory is on a scan chain and an edge without ce changes nothing in it
+  logic gclk;
+
+  clock_gate u_gate (
+    .clk     (clk),
+    .en      (ce),
+    .test_en (1'b0),
+    .gclk    (gclk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (rd),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wd),
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (ce)
   );
 

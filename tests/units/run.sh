@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# unit benches of the clock, reset, rate and bus units
+# unit benches of the clock, reset, rate and bus units and the memories' clock gate
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=${1:-build/units}
@@ -11,16 +11,18 @@ declare -A files=(
   [tb_clk_rst]="$clocks $cells tests/units/tb_clk_rst.sv"
   [tb_rate_seq]="$clocks rtl/rate_seq.sv $cells tests/units/tb_rate_seq.sv"
   [tb_ahb_slave]="rtl/agusan_pkg.sv rtl/sync_bit.sv rtl/cfg_check.sv rtl/ahb_slave.sv tests/units/tb_ahb_slave.sv"
+  [tb_sram_gate]="rtl/clock_gate.sv rtl/sram_256x128.sv tb/sram_model.sv tb/fakeram_256x128.sv $cells tests/units/tb_sram_gate.sv"
 )
 declare -A args=(
   [tb_clk_rst]="+switches=400"
   [tb_rate_seq]=""
   [tb_ahb_slave]=""
+  [tb_sram_gate]=""
 )
 
 failed=0
 passed=0
-for top in tb_clk_rst tb_rate_seq tb_ahb_slave; do
+for top in tb_clk_rst tb_rate_seq tb_ahb_slave tb_sram_gate; do
   verilator --binary --timing -j 2 --timescale 1ps/10fs -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
     --top-module "$top" --Mdir "$out/$top" -o sim ${files[$top]} > "$out/$top.build.log" 2>&1 \
     || { echo "$top: build failed, see $out/$top.build.log"; failed=$((failed + 1)); continue; }
