@@ -27,11 +27,23 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 source flow/clock_pairs.tcl
 
+# The memories' clock gates are taken in the slower threshold voltage once the tree stands. The
+# faster gate rises later than it falls at FF, which shortened clk_core's low phase at the macros
+# below release 1.1's 471.6 ps.
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[string match $memory_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+        $inst swapMaster [[ord::get_db] findMaster $memory_gate_master]
+        incr swapped
+    }
+}
+puts "cts: $swapped memory clock gates in $memory_gate_master"
+
 # The tree builder balances the clock mux's flip-flops and enable latches with the registers, 250 ps
 # behind their NAND gates, which leaves the gating check 124 ps at SS in every mode. Their inputs are
 # asynchronous but for the paths among them, so each side's flops and latch take its gate's clock net
 # instead, as inside a clock gate cell, and buffers left without a load go.
-set block [ord::get_db_block]
 set removed 0
 foreach {gate patterns} $clock_mux_islands {
     set gate_net [[[$block findInst $gate] findITerm A] getNet]
