@@ -18,9 +18,10 @@ PLACED_DB := $(BUILD)/place/3_2_detail.odb
 CTS_DB := $(BUILD)/cts/4_2_cts.odb
 ROUTED_DB := $(BUILD)/route/5_2_route.odb
 ECO_DB := $(BUILD)/eco/5_3_eco.odb
+LEAKAGE_DB := $(BUILD)/leakage/5_4_leakage.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
-.PHONY: all synth floorplan place cts clock route eco final check check-layout views early signoff FORCE
+.PHONY: all synth floorplan place cts clock route eco leakage final check check-layout views early signoff FORCE
 all: views $(BUILD)/final/clock.txt
 
 synth: $(NETLIST)
@@ -29,6 +30,7 @@ place: $(BUILD)/place/timing.txt
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
 eco: $(ECO_DB)
+leakage: $(LEAKAGE_DB)
 final: $(BUILD)/final/$(TOP).gds
 
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is
@@ -121,13 +123,23 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha
 	    || { tail -20 $(@D)/eco.log; exit 1; }
 	grep -E "^(timing|eco)" $(@D)/eco.log
 
+# threshold voltages raised where every mode keeps its setup and hold margins, on the routed cells
+LEAKAGE_INPUTS := $(SDC) flow/settings.tcl flow/read.tcl flow/timing.tcl flow/scenes.tcl flow/leakage.tcl
+$(BUILD)/leakage/inputs.sha: FORCE $(ECO_DB)
+	$(call stamp,$(ECO_DB) $(LEAKAGE_INPUTS),$(PNR))
+
+$(LEAKAGE_DB): $(BUILD)/leakage/inputs.sha
+	STAGE_DIR=$(@D) ROUTED_DB=$(ECO_DB) $(PNR) flow/leakage.tcl > $(@D)/leakage.log 2>&1 \
+	    || { tail -20 $(@D)/leakage.log; exit 1; }
+	grep -E "^(timing|leakage|vt)" $(@D)/leakage.log
+
 # fill, supplies, extracted timing, DEF, netlist, GDS and picture
 FINAL_INPUTS := $(SDC) flow/settings.tcl flow/read.tcl flow/timing.tcl flow/scenes.tcl flow/final.tcl
-$(BUILD)/final/inputs.sha: FORCE $(ECO_DB)
-	$(call stamp,$(ECO_DB) $(FINAL_INPUTS),$(PNR))
+$(BUILD)/final/inputs.sha: FORCE $(LEAKAGE_DB)
+	$(call stamp,$(LEAKAGE_DB) $(FINAL_INPUTS),$(PNR))
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
-	STAGE_DIR=$(@D) ROUTED_DB=$(ECO_DB) $(PNR) flow/final.tcl > $(@D)/final.log 2>&1 \
+	STAGE_DIR=$(@D) ROUTED_DB=$(LEAKAGE_DB) $(PNR) flow/final.tcl > $(@D)/final.log 2>&1 \
 	    || { tail -20 $(@D)/final.log; exit 1; }
 	grep -E "^(timing|final)" $(@D)/final.log
 
