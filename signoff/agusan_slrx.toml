@@ -104,3 +104,8 @@ input_ns = [0.0, 0.380]
 name = ["scan_in*"]
 modes = ["slow"]
 input_ns = [0.0, 0.815]
+
+# workload power at SS in FAST, 10% below release 1.1's 137.8 mW
+[[goal]]
+figure = "power_mw"
+max = 124.0
