@@ -327,23 +327,50 @@ resets-final:
 
 # what CI runs on every landing
 .PHONY: ci check-slack test check-scan equiv equiv-early netsim modeswitch signoff-layout
+FUNCTION_JOBS ?= $(shell nproc)
 test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci
 	python3 -m pytest -q tests/test_model.py
 	tests/check_cases.sh
 	tests/units/run.sh $(BUILD)/units
 	$(MAKE) pin-tables-check
 
-ci: test
-	$(MAKE) place check check-slack check-scan netsim modeswitch early
-	$(MAKE) final check-layout equiv final-sims signoff-layout
+# CI runs in two lanes. The flow has THREADS cores, and the check lane has the rest (CHECK_CORES)
+# for the function checks, then the placed layout's checks and early sign-off, then the final
+# netlist's checks. Sign-off's layout run follows the flow with CHECK_CORES jobs, because equiv
+# beside it takes THREADS. The netsim and modeswitch runs on the synthesized and placed netlists are
+# left out, since final-sims repeats them on the final netlist, which equiv proves equal to the RTL.
+CHECK_CORES = $(shell cores=$$(( $$(nproc) - $(THREADS) )); echo $$(( cores < 2 ? 2 : cores )))
+.PHONY: ci-function ci-placed ci-final
+ci:
+	$(MAKE) -j 3 --output-sync=target signoff-layout ci-final \
+	    FUNCTION_JOBS=$(CHECK_CORES) SIGNOFF_LAYOUT_JOBS=$(CHECK_CORES)
 	$(MAKE) pin-tables-check PINS_DEF=$(FINAL_DEF)
+
+# synthesis runs two jobs of eight threads, so the checks wait for it
+ci-function: $(NETLIST)
+	$(MAKE) test
+
+# early takes sign-off's default of a job for each core it may use, so it gets the lane's cores only
+ci-placed: ci-function $(BUILD)/place/timing.txt
+	$(MAKE) check check-slack check-scan
+	taskset -c 0-$$(( $(CHECK_CORES) - 1 )) $(MAKE) early
+
+# the final netlist's checks wait for early, so that equiv's threads stay within the lane
+ci-final: ci-placed final
+	$(MAKE) check-layout
+	$(MAKE) final-sims
+	$(MAKE) equiv
+
+# The three mode audits behind constrained, exceptions and sdc take one core each for about 23
+# minutes and start once all nine scenes are timed. With fewer than three jobs they queue.
+SIGNOFF_LAYOUT_JOBS ?= $(shell nproc)
 
 # sign-off's layout and timing checks on the final layout: illegal macros, open supplies, unrouted
 # nets, unconstrained ends, exceptions that match nothing and negative slack fail unless pending
 signoff-layout: $(FINAL_DEF)
 	signoff run signoff/$(TOP).toml --only placement,macros,grid,routing,constrained,exceptions,sdc,slack \
-	    --out $(BUILD)/signoff/layout
+	    -j $(SIGNOFF_LAYOUT_JOBS) --out $(BUILD)/signoff/layout
 
 # The whole sign-off of the final layout, recorded in runs/signoff.csv, then the project's own checks
 # on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF PASS and
