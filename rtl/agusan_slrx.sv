@@ -223,6 +223,7 @@ module agusan_slrx
 
   dmrs_est u_dmrs_est (
     .clk         (clk_core),
+    .scan_en     (scan_en),
     .rst_n       (core_rst_n),
     .cfg         (cfg),
     .phase_odd   (phase_odd),
@@ -356,6 +357,7 @@ module agusan_slrx
 
   llr_pack u_llr_pack (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .rst_n     (core_rst_n),
     .re_valid  (re_valid),
     .re        (re),

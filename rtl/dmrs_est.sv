@@ -2,6 +2,7 @@ module dmrs_est
   import agusan_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  cfg_t         cfg,
   input  logic         phase_odd,
@@ -40,6 +41,7 @@ module dmrs_est
 
   dmrs_smooth u_smooth (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .phase_odd       (phase_odd),
     .d_valid         (dp_valid),

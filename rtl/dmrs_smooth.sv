@@ -4,6 +4,7 @@ module dmrs_smooth
   parameter int QUEUE = 10
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         phase_odd,
   input  logic         d_valid,
@@ -38,7 +39,25 @@ module dmrs_smooth
   logic [QW-1:0]           queue_free;
   logic                    shift;
 
-  always_ff @(posedge clk) begin
+  // The queue and window load in a few cycles of each DMRS symbol, so their clocks are gated.
+  logic queue_clk;
+  logic window_clk;
+
+  clock_gate u_gate_queue (
+    .clk     (clk),
+    .en      (shift | d_valid),
+    .test_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  clock_gate u_gate_window (
+    .clk     (clk),
+    .en      (shift),
+    .test_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < QUEUE; i++) begin
       if (shift) begin
         if (d_valid && QW'(i + 1) == queue_fill)
@@ -54,7 +73,7 @@ module dmrs_smooth
   // window of eight points, D[s] in entry 0
   logic [7:0][127:0] window;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (shift)
       window <= {queue[0], window[7:1]};
   end

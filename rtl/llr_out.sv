@@ -3,6 +3,7 @@ module llr_out #(
   parameter int INFLIGHT = 5
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic [1:0]   push,
   input  logic [191:0] beat0_data,
@@ -107,8 +108,17 @@ module llr_out #(
     end
   end
 
-  // skid writes
-  always_ff @(posedge clk) begin
+  // skid writes, on a clock gated to the cycles that store
+  logic skid_clk;
+
+  clock_gate u_gate_skid (
+    .clk     (clk),
+    .en      (stored != 2'd0),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (stored != 2'd0)
       skid[tail] <= bypass ? beat1 : beat0;
     if (stored == 2'd2)

@@ -2,6 +2,7 @@ module llr_pack
   import agusan_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     scan_en,
   input  logic                     rst_n,
   input  logic     [N_LANES-1:0]   re_valid,
   input  lane_re_t [N_LANES-1:0]   re,
@@ -151,6 +152,7 @@ module llr_pack
 
   llr_out u_out (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .push        (push),
     .beat0_data  (beat0_data),
