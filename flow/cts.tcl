@@ -20,25 +20,25 @@ foreach corner $corners {
 }
 read_sdc -mode $tree_mode constraints/$tree_mode.sdc
 
+# Clock gates in the slower threshold voltage, before the tree is built so that it balances them.
+# The faster gate rises later than it falls at FF, which shortened clk_core's low phase behind it
+# below release 1.1's 471.6 ps.
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+        incr swapped
+    }
+}
+puts "cts: $swapped clock gates in $clock_gate_master"
+
 # Clock tree, SRAMs included. The builder keeps the macros' clock pins within a few ps of the
 # mean flop arrival; hanging them on register leaves after the tree put them up to 112 um from
 # the nearest leaf and 250 ps late.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 source flow/clock_pairs.tcl
-
-# The memories' clock gates are taken in the slower threshold voltage once the tree stands. The
-# faster gate rises later than it falls at FF, which shortened clk_core's low phase at the macros
-# below release 1.1's 471.6 ps.
-set block [ord::get_db_block]
-set swapped 0
-foreach inst [$block getInsts] {
-    if {[string match $memory_gate_pattern [string map {\\ {}} [$inst getName]]]} {
-        $inst swapMaster [[ord::get_db] findMaster $memory_gate_master]
-        incr swapped
-    }
-}
-puts "cts: $swapped memory clock gates in $memory_gate_master"
 
 # The tree builder balances the clock mux's flip-flops and enable latches with the registers, 250 ps
 # behind their NAND gates, which leaves the gating check 124 ps at SS in every mode. Their inputs are

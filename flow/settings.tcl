@@ -56,8 +56,8 @@ set clock_mux_islands {
     u_clk_rst/u_clk_mux/u_fast_nand {u_clk_rst/u_clk_mux/u_fast_latch u_clk_rst/u_clk_mux/fast_*}
     u_clk_rst/u_clk_mux/u_slow_nand {u_clk_rst/u_clk_mux/u_slow_latch u_clk_rst/u_clk_mux/slow_*}
 }
-set memory_gate_pattern *u_ram/u_gate/u_icg
-set memory_gate_master ICGx1_ASAP7_75t_R
+set clock_gate_pattern */u_icg
+set clock_gate_master ICGx1_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_trunk_layers M5-M7
 set cts_setup_margin 0.0
