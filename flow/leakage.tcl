@@ -50,11 +50,14 @@ set leakage_before [report_leakage routed]
 report_vt_share routed
 # Each scene must keep both margins, or its slack before the stage where that is lower. The
 # incremental timer moves the worst slack by hundredths of a ps after swaps far from its path, so
-# the scenes are held to 0.5 ps under that.
+# the scenes are held to 0.5 ps under that, though never below zero or below a slack that is
+# already negative.
 set targets {}
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
-    dict set targets $scene setup [expr {min($leak_setup_margin, [worst_slack -max -scene $scene]) - 0.5}]
-    dict set targets $scene hold [expr {min($eco_hold_margin, [worst_slack -min -scene $scene]) - 0.5}]
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    dict set targets $scene setup [expr {max(min($leak_setup_margin, $setup) - 0.5, min($setup, 0.0))}]
+    dict set targets $scene hold [expr {max(min($eco_hold_margin, $hold) - 0.5, min($hold, 0.0))}]
 }
 
 # cells left alone: clock network, clock mux, sequential cells and dont_touch
