@@ -402,7 +402,7 @@ power-modes:
 	mkdir -p $(BUILD)/power
 	for scene in $(POWER_SCENES); do \
 	    POWER_CORNER=$${scene%/*} POWER_MODE=$${scene#*/} POWER_OUT=$(BUILD)/power/$${scene%/*}_$${scene#*/} \
-	        openroad -threads 4 -no_init -no_splash -exit flow/power.tcl > $(BUILD)/power/$${scene%/*}_$${scene#*/}.log 2>&1 & \
+	        openroad -threads 2 -no_init -no_splash -exit flow/power.tcl > $(BUILD)/power/$${scene%/*}_$${scene#*/}.log 2>&1 & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 	for scene in $(POWER_SCENES); do \
 	    scale=1; if [ $${scene#*/} = slow ]; then scale=$$(awk "BEGIN { print 491.52 / 1050 }"); fi; \

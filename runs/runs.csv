@@ -57,3 +57,9 @@ signoff-d594cd7,d594cd7,final,slow,324.8,0.0,10.4,,0,,make signoff; slow and shi
 signoff-d594cd7,d594cd7,final,shift,324.8,0.0,10.4,,0,,make signoff; own checks: clock-duty and modeswitch-timed open (469.1 ps at the registers at SS)
 drc-d594cd7-seeds,d594cd7,final,,,,,,0,,sign-off drc --seed 1 to 4 on the layout of signoff-d594cd7; with its default draw 312 distinct windows of 726; no judged marker
 release-1.1,d594cd7,final,fast,17.4,0.0,10.4,,0,,signoff run --release on the layout of signoff-d594cd7; SIGNOFF PASS 29 checks; record equal
+power-a,48aad6a,final,fast,10.0,0.0,12.4,,0,,memory clock gates (SLVT); sign-off power 68.1 mW at SS (release 1.1 137.8); clk_core shortest phase at the registers 472.7 / 471.2 ps SS / FF
+power-b,2546c72,final,fast,,,,,0,,memory gates in RVT after the tree; flow timing only (fast SS +9.0 ps); phases 472.6 / 472.2 ps; skew 40.6 ps; insertion 373.3 ps
+power-d,6c5a51f,final,fast,12.4,0.0,12.4,,0,,power-b with the leakage stage; sign-off power 67.2 mW; standard-cell leakage 1.20 to 0.90 mW
+power-c,4c7abdb,final,fast,8.3,0.0,12.1,,0,,register gates (queue / window / skid) in SLVT; sign-off power 62.9 mW; phases 470.8 / 471.4 ps (FF under release 1.1); 2 router violations; not kept
+power-c2,4c7abdb,eco,fast,-0.1,-0.1,31.3,,0,,every gate in RVT after the tree; flow timing at SS; gated launches 8 to 10 ps late; not kept
+power-c3,cd1392a,final,fast,14.9,0.0,12.1,,0,,every gate in RVT before the tree, router violations moved and routed again; sign-off power 63.3 mW; phases 469.7 / 472.4 ps; skew 22.0 ps; insertion 375.4 ps
