@@ -170,7 +170,7 @@ $(BUILD)/final/clock.txt: $(FINAL_DEF)
 check-layout: $(BUILD)/final/clock.txt
 	$(ODB_PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(BUILD)/floorplan/plan.json signoff/pending $(BUILD)/final/clock.txt \
 	    $(BUILD)/final/drc.rpt
-	python3 flow/check_slack.py $(TOP) signoff/pending $(BUILD)/final/timing.txt
+	python3 flow/check_slack.py final signoff/pending $(BUILD)/final/timing.txt
 
 # hand-off views: GDS, LEF, Liberty of each mode and corner, netlist, SPEF and SDC
 VIEW_SCENES := fast/SS fast/FF slow/SS slow/FF shift/SS shift/FF
@@ -240,7 +240,7 @@ early: $(PLACED_DB)
 
 # negative slack of the placed design must stand in signoff/pending
 check-slack: $(BUILD)/place/timing.txt
-	python3 flow/check_slack.py $(TOP) signoff/pending $(BUILD)/place/timing_*.txt
+	python3 flow/check_slack.py placed signoff/pending $(BUILD)/place/timing_*.txt
 
 # scan chains shifted on the placed netlist
 check-scan: $(PLACED_DB)

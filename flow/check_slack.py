@@ -2,8 +2,8 @@
 
 A placement's timing files hold lines 'mode MODE wns PS tns PS hold PS' (SS alone); the later
 stages' hold lines 'scene MODE_CORNER wns PS tns PS hold PS hold_tns PS'. A negative setup or hold
-slack must be covered by a pending row NAME:slack:setup/MODE/CORNER or NAME:slack:hold/MODE/CORNER
-(wildcards allowed)."""
+slack must be covered by a pending row STAGE-slack-setup-MODE-CORNER or STAGE-slack-hold-MODE-CORNER
+(wildcards allowed), a key of the project's own."""
 
 import fnmatch
 import pathlib
@@ -19,7 +19,7 @@ def pending_keys(path):
     return keys
 
 
-def main(top, pending, files):
+def main(stage, pending, files):
     keys = pending_keys(pending)
     misses = []
     read = 0
@@ -36,7 +36,7 @@ def main(top, pending, files):
             setup, hold = float(words[3]), float(words[7])
             read += 1
             for kind, slack in (("setup", setup), ("hold", hold)):
-                item = f"{top}:slack:{kind}/{mode}/{corner}"
+                item = f"{stage}-slack-{kind}-{mode}-{corner}"
                 listed = any(fnmatch.fnmatchcase(item, key) for key in keys)
                 print(f"{item} {slack:.1f} ps{' (pending)' if slack < 0 and listed else ''}")
                 if slack < 0 and not listed:
@@ -49,5 +49,5 @@ def main(top, pending, files):
 
 if __name__ == "__main__":
     if len(sys.argv) < 4:
-        raise SystemExit("usage: check_slack.py TOP PENDING TIMING.txt...")
+        raise SystemExit("usage: check_slack.py STAGE PENDING TIMING.txt...")
     main(sys.argv[1], sys.argv[2], sys.argv[3:])
