@@ -10,8 +10,8 @@ Outline and pins
 
 The block is a 3:2 rectangle with its long edge west, 216.864 x 325.35 um
 (70,557 um2), with a core of 214.704 x 323.19 um. These are the figures of
-both releases (layouts of commits 1f09855 and d594cd7), fixed at RTL freeze
-from 63% utilization of the frozen netlist. The grid and LLR pins are on M4 on the
+every release (layouts of commits 1f09855, d594cd7 and cd1392a), fixed at
+RTL freeze from 63% utilization of the frozen netlist. The grid and LLR pins are on M4 on the
 west edge, and every other pin is on M5 on the north edge. The interface
 specification (section Pin order) gives the grid and LLR pins one by one.
 
@@ -75,12 +75,17 @@ Every port is characterized with a BUFx4 driver and a 5 fF load, and every
 port has its own buffer inside the block.
 
 The clk_core tree is built for at most 380 ps of insertion from either PLL
-pin, to balance with the neighbours. On the layout of release 1.1, with
-parasitics extracted by sign-off, the clock arrives at the port registers
-as follows (mean over the registers of each port group). The skew of
-clk_core over all its flops is 38.9 ps at SS in both functional modes, and
-its insertion from the PLL pins 342.0 ps (clk_fast) and 339.1 ps
-(clk_slow).
+pin, to balance with the neighbours. The tree holds 42 clock gates: one in
+each of the 26 memory wrappers, enabled by the memory's ce, one on each of
+three register groups (the DMRS smoothing queue and window and the LLR skid
+buffer), and 13 in the lane. All of them are RVT cells, chosen before the
+tree is built, so the tree balances the gated registers with the others.
+
+On the layout of release 1.2, with parasitics extracted by sign-off, the
+clock arrives at the port registers as follows (mean over the registers of
+each port group). The skew of clk_core over all its flops is 22.0 ps at SS
+in both functional modes (30.0 ps with the memories' clock pins), and its
+insertion from the PLL pins 375.4 ps (clk_fast) and 364.9 ps (clk_slow).
 
 .. list-table::
    :header-rows: 1
@@ -90,26 +95,26 @@ its insertion from the PLL pins 342.0 ps (clk_fast) and 339.1 ps
      - TT
      - FF
    * - clk_core in FAST, from clk_fast
-     - 293 ps
-     - 230 ps
-     - 197 ps
+     - 332 ps
+     - 259 ps
+     - 221 ps
    * - clk_core in SLOW, from clk_slow
-     - 288 ps
-     - 226 ps
-     - 194 ps
+     - 322 ps
+     - 248 ps
+     - 210 ps
    * - hclk
-     - 170 ps
-     - 129 ps
-     - 108 ps
+     - 177 ps
+     - 135 ps
+     - 112 ps
    * - scan_clk in SHIFT
-     - 306 ps
-     - 234 ps
-     - 196 ps
+     - 355 ps
+     - 270 ps
+     - 224 ps
 
-The registers of each port group lie within 22.7 ps of its mean arrival
+The registers of each port group lie within 21.7 ps of its mean arrival
 (sign-off's port skew), inside the 30 ps that sign-off allows. With these
 budgets every mode meets its port timing at every corner. The tightest port
-paths are the stream outputs:
+paths are as follows:
 
 .. list-table::
    :header-rows: 1
@@ -118,14 +123,22 @@ paths are the stream outputs:
      - FAST
      - SLOW
      - SHIFT
+   * - input setup at SS
+     - +108 ps (llr_ready)
+     - +364 ps (ahb_haddr[11])
+     - +3.6 ns (scan_en)
    * - output setup at SS
-     - +146 ps (grid_ready)
-     - +711 ps (grid_ready)
-     - +4.3 ns (ahb_hrdata[14])
-   * - output hold at FF (llr_data[138])
-     - +59 ps
-     - +59 ps
-     - +59 ps
+     - +56 ps (llr_data[63])
+     - +621 ps (llr_data[63])
+     - +4.3 ns (llr_data[63])
+   * - input hold at FF
+     - +45 ps (grid_data[41])
+     - +45 ps (grid_data[41])
+     - +29 ps (ahb_hwdata[23])
+   * - output hold at FF (llr_valid)
+     - +57 ps
+     - +57 ps
+     - +56 ps
 
 Paths that start or end at an SRAM are timed on the memories' typical
 views, so their slack is an estimate at SS and FF.
@@ -141,8 +154,8 @@ integration uses (OpenROAD for the abstract, layout and netlist, OpenSTA for
 the models and constraints, KLayout for the GDS) and reads the routed
 database with the place-and-route tool that wrote it. It fails on any load
 error, missing file or disagreement. The figures below come from
-``make views-check`` in the run ``signoff-d594cd7`` (``make signoff``), on
-the views of release 1.1.
+``make views-check`` in the run ``signoff-cd1392a`` (``make signoff``), on
+the views of release 1.2.
 
 The models treat the on-chip variation derate of the block's constraints
 (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the SRAMs) as
@@ -178,12 +191,12 @@ same layout.
    * - ``agusan_slrx.def``, routed layout with fill, taps, decaps and supply
        straps
      - OpenROAD 26Q2, with the kit's technology, cell and memory LEF
-     - Die 216.864 x 325.35 um at the origin. 251,261 instances (116,080
-       with signal pins, the others fill, tap and decap cells), 128,851
+     - Die 216.864 x 325.35 um at the origin. 253,994 instances (120,484
+       with signal pins, the others fill, tap and decap cells), 132,482
        signal nets and 402 pins, equal to the netlist's counts.
    * - ``6_final.odb`` (in ``build/final``), routed database
      - The place-and-route tool 0.25.0
-     - Schema revision 0.139. 251,261 instances, 128,851 signal nets, 402
+     - Schema revision 0.139. 253,994 instances, 132,482 signal nets, 402
        pins and the die, all equal to the DEF.
    * - ``agusan_slrx.lef``, abstract
      - OpenROAD 26Q2
@@ -195,11 +208,11 @@ same layout.
    * - ``agusan_slrx.gds``
      - KLayout 0.30
      - One top cell, ``agusan_slrx``, with the die as its bounding box and
-       448 cells. The 26 memories are empty cells of their macro's name (20
+       446 cells. The 26 memories are empty cells of their macro's name (20
        fakeram_256x128, 4 fakeram_256x64, 2 fakeram7_128x64).
    * - ``agusan_slrx.v``, netlist with the physical cells
      - OpenROAD 26Q2
-     - Links with 251,261 instances, 128,851 nets and 400 ports (the DEF's
+     - Links with 253,994 instances, 132,482 nets and 400 ports (the DEF's
        pins without VDD and VSS). OpenSTA reads the decap, fill and tap
        cells as empty boxes.
    * - ``agusan_slrx.spef``
@@ -235,51 +248,60 @@ from the flat figure by more than 5 ps or 2% of it, whichever is larger.
      - Beyond tolerance
    * - FAST, SS
      - 1,500
-     - -2.6 ps (scan_in[1] hold fall)
-     - -2.1 ps (grid_ready late fall)
+     - -2.2 ps (scan_in[8] hold rise)
+     - -1.8 ps (llr_valid late rise)
      - 0
    * - FAST, FF
      - 1,500
-     - -1.0 ps (scan_in[15] hold rise)
-     - +0.6 ps (llr_data[100] early fall)
+     - -0.8 ps (scan_in[15] hold rise)
+     - +0.6 ps (ahb_hrdata[20] late rise)
      - 0
    * - SLOW, SS
      - 1,500
-     - -3.0 ps (scan_in[1] hold fall)
-     - -2.5 ps (grid_ready late fall)
+     - -2.5 ps (scan_in[8] hold rise)
+     - -1.9 ps (llr_valid late rise)
      - 0
    * - SLOW, FF
      - 1,500
-     - -1.1 ps (scan_in[5] hold rise)
-     - -0.7 ps (llr_data[13] late rise)
+     - -0.8 ps (scan_in[15] hold rise)
+     - +0.6 ps (ahb_hrdata[20] late rise)
      - 0
    * - SHIFT, SS
      - 1,568
-     - -3.2 ps (ahb_hwdata[2] setup fall)
-     - -6.4 ps (grid_ready late fall, 537.3 against 543.7)
-     - 0
+     - -6.0 ps (scan_in[8] hold rise, 122.3 against 128.3)
+     - -8.4 ps (grid_ready late fall, 566.9 against 575.3)
+     - 176
    * - SHIFT, FF
      - 1,568
-     - -1.3 ps (ahb_haddr[3] setup fall)
-     - -2.4 ps (grid_ready late fall)
+     - -2.1 ps (scan_in[15] hold rise)
+     - -3.2 ps (llr_valid late fall)
      - 0
 
 The place-and-route tool can time the inputs of a gate that carry one signal
 as switching together, while sign-off times them one at a time. The models
-are written with the latter. With the former, ten input arcs at six ports
+are written with the latter. On the views of commit 4ae1501, with the
+former, ten input arcs at six ports
 asked up to 21.8 ps more setup or hold than the flat timing (ahb_hsel hold
 fall at FAST and SS, -23.4 ps against -45.2 ps).
 
 In SHIFT, test_mode, rst_n and hresetn are held by case analysis, and
 OpenSTA still counts the slew of a held gate input into the gate's output
 slew, while the model writer does not. A held input cannot switch, so the
-model is the closer of the two, but in SHIFT it is up to 6.4 ps faster than
-the block's sign-off timing. Against the 10 ns scan_clk period this is
-immaterial. On the views of commit 4ae1501 the same cause put one arc
-(ahb_hsel setup fall at SHIFT and SS) 5.04 ps off, just beyond the limit,
-and on release 1.1 every arc is within it. These three inputs have no arc
-in SHIFT in either timing, and ahb_htrans[0], which is not connected, has
-none in any mode.
+model is the closer of the two. On the views of commit 4ae1501 this put one
+arc (ahb_hsel setup fall at SHIFT and SS) 5.04 ps off, just beyond the
+limit. On release 1.1 the SHIFT models were up to 6.4 ps faster than the
+block's sign-off timing, with every arc within tolerance. Against the 10 ns
+scan_clk period such a difference in a setup or clock-to-output arc is
+immaterial. These three inputs have no arc in SHIFT in either timing, and
+ahb_htrans[0], which is not connected, has none in any mode.
+
+On release 1.2, ``make views-check`` fails at SHIFT and SS. The models of
+88 inputs (grid_*, llr_ready, scan_en and scan_in[1] to scan_in[15]) ask
+5.5 to 6.0 ps less hold than the block's flat timing, rise and fall alike,
+against the limit of 5.0 ps. The model is thus optimistic for the hold of
+these inputs in SHIFT at SS, by at most 6.0 ps. The cause has not been
+established. Every other mode and corner is within tolerance, and so are
+all the output arcs at SHIFT and SS (2% of 575.3 ps is 11.5 ps).
 
 On the views of commit 4ae1501, a model with one arc changed by 20 ps
 (llr_data[138] late rise at FAST and
@@ -361,14 +383,63 @@ The block's supply pins are its M7 straps (VDD and VSS), ten of each at a
 21.6 um pitch. M5 and M6 straps and the M1 and M2 rails lie below, and
 every macro's M4 supply pins are joined by M5 straps over it. The drop limit
 of 3% per rail is the block's own share. Sign-off's static analysis of the
-layout of release 1.1 at SS, fed at the M7 pins, gives 1.54% on VDD
-(9.7 mV) and 1.43% on VSS (9.0 mV).
+layout of release 1.2 at SS, fed at the M7 pins, gives 0.78% on VDD
+(4.9 mV) and 0.69% on VSS (4.4 mV), in the run signoff-cd1392a.
 
-Power on the sustained workload is 137.8 mW at SS in FAST, of which the
-memories take 104.9 mW and leakage 4.9 mW. Both figures are estimates,
+Power on the sustained workload is 63.3 mW at SS in FAST in the same run,
+of which the memories take 36.2 mW and leakage 4.3 mW (release 1.1:
+137.8 mW, with 104.9 mW in the memories). Most of the fall comes from the
+memories' clock gates. Both figures are estimates,
 because the memories' power is taken from the specification (1.2 mW per
 256x128, 0.7 mW per 256x64 and 0.4 mW per 128x64 at 1.05 GHz) and not from
 a model.
+
+Power by mode and corner on the same layout comes from ``make power-modes``,
+which runs the project's own power script on the workload's
+activity from the run signoff-cd1392a. At SS in FAST it gives sign-off's
+figures. The SLOW figures are at the same activity per cycle, at the slow
+period. The macro figures hold the specification's per-macro power at its 1.05 GHz
+value (27.6 mW in every row, SLOW included), so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Total
+     - Macros
+     - Clock
+     - Leakage
+   * - FAST, SS
+     - 63.3 mW
+     - 36.2 mW
+     - 5.3 mW
+     - 4.3 mW
+   * - FAST, TT
+     - 68.3 mW
+     - 36.2 mW
+     - 6.1 mW
+     - 3.5 mW
+   * - SLOW, SS
+     - 47.0 mW
+     - 33.4 mW
+     - 2.7 mW
+     - 4.3 mW
+   * - SLOW, TT
+     - 48.9 mW
+     - 33.4 mW
+     - 3.0 mW
+     - 3.5 mW
+   * - FAST, SS, idle
+     - 46.5 mW
+     - 31.0 mW
+     - 4.9 mW
+     - 4.9 mW
+
+The idle row is sign-off's own power check on the workload's last 375 ns
+(``make power-idle``), after the last LLR beat, with the datapath idle and
+clk_core running. The memories' gates then stay closed (macro power is the
+specification's 27.6 mW and their 3.35 mW of leakage), and most of the rest
+is the clock tree, register clock pins and leakage.
 
 Test
 ----

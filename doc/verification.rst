@@ -182,3 +182,21 @@ buffer was made 500 ps slower (1,566 moves inside the window, with every
 LLR beat still matching). The sign-off bench's own runs on the RTL keep
 their rule that outputs move only on the clock edge, since the timed
 sampling is compiled only into the timed run.
+
+Clock gates
+-----------
+
+Every memory is clocked through a clock gate enabled by its ce, and the
+DMRS smoothing queue and window and the LLR skid buffer through gates
+enabled by their load conditions. The function is unchanged, so the
+testbench, the netlist runs and the equivalence proof cover the gated
+registers as before. The memory gate has a unit bench of its own
+(``tb_sram_gate``): over 4,257 cycles of random reads, writes and idle
+cycles it checks that the macro sees a clock edge in exactly the enabled
+cycles, and that read data holds through idle ones, where the memory model
+would make it unknown on an ungated clock. It was seen to fail with the
+gate's enable held high (2,023 errors, every idle cycle clocked). Scan
+shift reaches every register behind a register gate through the gate's
+test pin, and the scan run on the final netlist shifts all 34,469 bits.
+Sign-off's mutant draw on this RTL leaves the same four survivors as on
+release 1.1.

@@ -62,4 +62,4 @@ power-b,2546c72,final,fast,,,,,0,,memory gates in RVT after the tree; flow timin
 power-d,6c5a51f,final,fast,12.4,0.0,12.4,,0,,power-b with the leakage stage; sign-off power 67.2 mW; standard-cell leakage 1.20 to 0.90 mW
 power-c,4c7abdb,final,fast,8.3,0.0,12.1,,0,,register gates (queue / window / skid) in SLVT; sign-off power 62.9 mW; phases 470.8 / 471.4 ps (FF under release 1.1); 2 router violations; not kept
 power-c2,4c7abdb,eco,fast,-0.1,-0.1,31.3,,0,,every gate in RVT after the tree; flow timing at SS; gated launches 8 to 10 ps late; not kept
-power-c3,cd1392a,final,fast,14.9,0.0,12.1,,0,,every gate in RVT before the tree, router violations moved and routed again; sign-off power 63.3 mW; phases 469.7 / 472.4 ps; skew 22.0 ps; insertion 375.4 ps
+power-c3,b97c87c,final,fast,14.9,0.0,12.1,,2,,every gate in RVT before the tree; sign-off power 63.3 mW; phases 469.7 / 472.4 ps; skew 22.0 ps; insertion 375.4 ps; 2 router violations, mended by the next commit's move and reroute
