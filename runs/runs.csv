@@ -63,3 +63,6 @@ power-d,6c5a51f,final,fast,12.4,0.0,12.4,,0,,power-b with the leakage stage; sig
 power-c,4c7abdb,final,fast,8.3,0.0,12.1,,0,,register gates (queue / window / skid) in SLVT; sign-off power 62.9 mW; phases 470.8 / 471.4 ps (FF under release 1.1); 2 router violations; not kept
 power-c2,4c7abdb,eco,fast,-0.1,-0.1,31.3,,0,,every gate in RVT after the tree; flow timing at SS; gated launches 8 to 10 ps late; not kept
 power-c3,b97c87c,final,fast,14.9,0.0,12.1,,2,,every gate in RVT before the tree; sign-off power 63.3 mW; phases 469.7 / 472.4 ps; skew 22.0 ps; insertion 375.4 ps; 2 router violations, mended by the next commit's move and reroute
+signoff-cd1392a,cd1392a,final,fast,14.9,0.0,12.1,,0,,make signoff on a clean clone; SIGNOFF PASS 28 checks incl. power_mw 63.3 (goal 124.0); own checks: clock-duty and modeswitch-timed open (469.7 ps at the registers at SS), views-check open (SHIFT SS model hold arcs)
+signoff-cd1392a,cd1392a,final,slow,337.8,0.0,12.1,,0,,make signoff; slow and shift setup +337.8 / +375.9 / +396.0 ps SS / TT / FF
+drc-cd1392a-seeds,cd1392a,final,,,,,,0,,sign-off drc --seed 1 to 4 on the layout of signoff-cd1392a; with its default draw 312 distinct windows of 726; no judged marker

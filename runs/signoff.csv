@@ -2,17 +2,17 @@ name,figure,value
 agusan_slrx,bench_lanes,1
 agusan_slrx,bench_latency_cycles,28
 agusan_slrx,bench_span_cycles,5087
-agusan_slrx,cell_area_um2,15292.9
+agusan_slrx,cell_area_um2,15557.2
 agusan_slrx,core_area_um2,69390.2
 agusan_slrx,die_area_um2,70556.7
-agusan_slrx,excepted_endpoints,3116
+agusan_slrx,excepted_endpoints,3140
 agusan_slrx,exceptions,34
-agusan_slrx,hold_slack_ns,0.010426
+agusan_slrx,hold_slack_ns,0.01208
 agusan_slrx,max_delays_ns,5.48688
 agusan_slrx,period_ns,0.95238
-agusan_slrx,power_mw,137.817
+agusan_slrx,power_mw,63.3138
 agusan_slrx,re_per_lane_cycle,1.0002
-agusan_slrx,setup_slack_ns,0.017444
-agusan_slrx,synth_cells,91655
-agusan_slrx,timed_endpoints,111945
-agusan_slrx,wire_length_um,837181
+agusan_slrx,setup_slack_ns,0.014942
+agusan_slrx,synth_cells,93892
+agusan_slrx,timed_endpoints,112035
+agusan_slrx,wire_length_um,843612
