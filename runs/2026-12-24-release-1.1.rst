@@ -1,10 +1,10 @@
 Release 1.1
 ===========
 
-Release 1.1 is tag v1.1: the routed layout that ``make signoff`` built from a clean clone of commit
+Release 1.1 is the routed layout that ``make signoff`` built from a clean clone of commit
 d594cd7. It carries the fix of finding V1 (commit 4ae1501), the clock path of NAND and inverter
 pairs (run record of the clock phase attempts) and a routed hold repair margin of 10 ps. The commits
-after d594cd7 up to the tag add documents, records and the rows of signoff/pending; none of them
+after d594cd7 up to commit c52a3fe add documents, records and the rows of signoff/pending; none of them
 changes a file that the flow reads.
 
 Runs

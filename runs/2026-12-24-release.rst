@@ -1,8 +1,8 @@
 Release 1.0 and the checks added for it
 =======================================
 
-Release 1.0 is tag v1.0 (commit f99c2a9): the RTL frozen at commit 1fd2598 and the routed layout
-that ``make signoff`` built from a clean clone of commit 1f09855 (runs/2026-12-23-closure.rst).
+Release 1.0 is the layout of commit 1f09855, recorded up to commit f99c2a9: the RTL frozen at
+commit 1fd2598 and the routed layout that ``make signoff`` built from a clean clone of commit 1f09855 (runs/2026-12-23-closure.rst).
 The release run read commit 949b251, whose layout is that one. The commits from 949b251 to f99c2a9
 add documents, the pin tables, the picture script, the timed and reset runs and their wrappers,
 and three rows of the project's own checks in signoff/pending; none of them changes a file that
