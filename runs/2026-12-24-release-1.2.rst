@@ -40,7 +40,19 @@ layout, with the locked limits in place and its own ``--out``. The first run, at
 ended by the kernel's out-of-memory killer after 47 minutes while CI, a DRC draw and the power
 runs shared the machine; every check it had finished had passed (lock, design, size, placement,
 structure, grid, equiv, crossings, lvs, electrical, parasitics, slack, corners, coverage, bench,
-power, ir). The second run, at ``-j 4``, started at 19:55.
+power, ir). The second run, at ``-j 4``, took 90 minutes (5,410 s) while CI shared the machine for
+its first 3 minutes::
+
+    PASS  slack        84 of 84 items passed, 1894 s
+    PASS  gatesim      24 of 24 items passed, 3198 s
+    PASS  drc          3 of 3 items passed, 4679 s
+    PASS  sdc          32 of 32 items passed, 5396 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS agusan_slrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure agreed with runs/signoff.csv (the record check), so the release run measured the
+same layout as ``signoff-cd1392a``.
 
 DRC draws: ``signoff run signoff/agusan_slrx.toml --only drc --seed N`` for N of 1 to 4 on the same
 layout, each with its own ``--out``. All four passed with no marker of a judged rule. With the default draw of ``signoff-cd1392a`` they checked 312 distinct windows of the die's 726 (runs/drc_windows.py: 146, then 68, 55, 25 and 18 new windows). Two earlier draws, started on a scratch copy whose GDS

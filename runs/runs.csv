@@ -66,3 +66,4 @@ power-c3,b97c87c,final,fast,14.9,0.0,12.1,,2,,every gate in RVT before the tree;
 signoff-cd1392a,cd1392a,final,fast,14.9,0.0,12.1,,0,,make signoff on a clean clone; SIGNOFF PASS 28 checks incl. power_mw 63.3 (goal 124.0); own checks: clock-duty and modeswitch-timed open (469.7 ps at the registers at SS), views-check open (SHIFT SS model hold arcs)
 signoff-cd1392a,cd1392a,final,slow,337.8,0.0,12.1,,0,,make signoff; slow and shift setup +337.8 / +375.9 / +396.0 ps SS / TT / FF
 drc-cd1392a-seeds,cd1392a,final,,,,,,0,,sign-off drc --seed 1 to 4 on the layout of signoff-cd1392a; with its default draw 312 distinct windows of 726; no judged marker
+release-1.2,cd1392a,final,fast,14.9,0.0,12.1,,0,,signoff run --release -j 4 on the layout of signoff-cd1392a; SIGNOFF PASS 29 checks; record equal; a first run at -j 5 was ended by the out-of-memory killer

@@ -66,7 +66,7 @@ hold, on parasitics that sign-off extracts itself). The power work is in
 | Routing layers | M1 to M7 | M1 to M7 | M1 to M7 | sign-off routing |
 | Router violations | none | 0 | 0 | check-layout |
 | Kit DRC | clean | 0 markers of the judged rules in the default draw and draws 1 to 4, 312 distinct windows of 726 | 0 markers of the judged rules in the default draw and draws 1 to 4, 312 distinct windows of 726 | sign-off drc |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with release bars, 29 checks passed, record equal | SIGNOFF PASS, 28 checks passed, goals with power (`make signoff`); release run: see Status | sign-off, `make signoff` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with release bars, 29 checks passed, record equal | SIGNOFF PASS with release bars, 29 checks passed, record equal, goals with power | sign-off, `make signoff` |
 | Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | 28 cycles | sign-off bench |
 | Span of 5,088 REs | at most 9,366 cycles | 5,087 cycles | 5,087 cycles | sign-off bench |
 | REs per lane per cycle | at least 0.98 | 1.000 | 1.000 | sign-off goals |
@@ -100,8 +100,10 @@ are RVT cells chosen before the tree is built. A stage after the routed
 repair raises threshold voltages where every mode keeps its margins. Power
 on the sign-off workload fell from 137.8 mW to 63.3 mW, and the goal of at
 most 124.0 mW is part of sign-off. `make signoff` on a clean clone ended in
-SIGNOFF PASS (28 checks passed), and the first release run on that layout was stopped by the machine's memory limit
-while CI shared it; its second run is recorded in the release record.
+SIGNOFF PASS (28 checks passed), and the release run on that layout in
+SIGNOFF PASS with the release bars (29 checks passed, every figure equal to
+the record); a first release run had been ended by the machine's memory
+limit while CI shared it.
 
 Open, in signoff/pending with its figures:
 
