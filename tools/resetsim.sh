@@ -3,6 +3,8 @@
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd -P)
+# the bench, cases and models may come from a patched copy of the sources
+bench=$(cd "${BENCH_ROOT:-$repo}" && pwd -P)
 design=$1
 [ "$design" = rtl ] || design=$(cd "$(dirname "$1")" && pwd -P)/$(basename "$1")
 mkdir -p "$2"
@@ -12,28 +14,28 @@ seed=${RESETSIM_SEED:-1}
 threads=${RESETSIM_THREADS:-3}
 jobs=${RESETSIM_JOBS:-2}
 
-python3 "$repo/tests/resets/gen_resets.py" "$run_dir/cases" "$@" > "$run_dir/cases.log"
+python3 "$bench/tests/resets/gen_resets.py" "$run_dir/cases" "$@" > "$run_dir/cases.log"
 cat "$run_dir/cases.log"
 cases=$(sed -n 's/^resets_\([a-z_]*\) .*/\1/p' "$run_dir/cases.log")
 
 if [ "$design" = rtl ]; then
-    rtl_units=$(ls "$repo"/rtl/*.sv | grep -v -e '/agusan_pkg.sv$' -e '/agusan_slrx.sv$')
+    rtl_units=$(ls "$bench"/rtl/*.sv | grep -v -e '/agusan_pkg.sv$' -e '/agusan_slrx.sv$')
     {
-        echo "$repo/rtl/agusan_pkg.sv"
+        echo "$bench/rtl/agusan_pkg.sv"
         echo "$rtl_units"
-        echo "$repo/rtl/agusan_slrx.sv"
-        ls "$repo"/tb/cells/*.sv
+        echo "$bench/rtl/agusan_slrx.sv"
+        ls "$bench"/tb/cells/*.sv
     } > "$run_dir/design.f"
 else
     cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
     kit_files=("$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cells/empty.v")
     seq_file=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
-    python3 "$repo/tests/netlist/vt_twins.py" "$run_dir/vt_twins.v" "${kit_files[@]}" "$seq_file" > /dev/null
+    python3 "$bench/tests/netlist/vt_twins.py" "$run_dir/vt_twins.v" "${kit_files[@]}" "$seq_file" > /dev/null
     {
         echo "+define+NETLIST"
-        echo "$repo/rtl/agusan_pkg.sv"
+        echo "$bench/rtl/agusan_pkg.sv"
         printf '%s\n' "${kit_files[@]}"
-        echo "$repo/tests/netlist/cells/asap7_flops.v"
+        echo "$bench/tests/netlist/cells/asap7_flops.v"
         echo "-v $seq_file"
         echo "$run_dir/vt_twins.v"
         echo "$design"
@@ -44,12 +46,12 @@ fi
 cat > "$run_dir/files.f" <<LIST
 -nospecify
 -f $run_dir/design.f
-$repo/tb/sram_model.sv
-$repo/tb/fakeram_256x128.sv
-$repo/tb/fakeram_256x64.sv
-$repo/tb/fakeram7_128x64.sv
-$repo/tb/agusan_slrx_tb.sv
-$repo/tests/resets/reset_sweep_tb.sv
+$bench/tb/sram_model.sv
+$bench/tb/fakeram_256x128.sv
+$bench/tb/fakeram_256x64.sv
+$bench/tb/fakeram7_128x64.sv
+$bench/tb/agusan_slrx_tb.sv
+$bench/tests/resets/reset_sweep_tb.sv
 LIST
 
 run_case() {

@@ -3,6 +3,8 @@
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd -P)
+# the bench, cases and models may come from a patched copy of the sources
+bench=$(cd "${BENCH_ROOT:-$repo}" && pwd -P)
 netlist=$1
 sdf=$(cd "$(dirname "$2")" && pwd -P)/$(basename "$2")
 value=$3
@@ -19,11 +21,11 @@ test -s "$sdf" -a -s "$sdf.arrival" || { echo "timedsim: no delay file $sdf or n
 # every cell keeps the kit's specify block, the flip-flops included, so that the delay file reaches it
 kit_files=("$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$cells/empty.v")
 seq_file=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
-python3 "$repo/tests/netlist/timed_cells.py" "$run_dir/timed_cells.v" "${kit_files[@]}" "$seq_file"
+python3 "$bench/tests/netlist/timed_cells.py" "$run_dir/timed_cells.v" "${kit_files[@]}" "$seq_file"
 
 # The bus inputs launch from the mean hclk arrival. The testbench times the stream ports itself, at the
 # mean clk_core arrival after each clock mux output edge, with the stream budgets of both functional modes.
-python3 "$repo/tests/netlist/board_delay.py" "$sdf" "$sdf.arrival" "$value" "$run_dir/ports.sdf" "$run_dir/arrival.args"
+python3 "$bench/tests/netlist/board_delay.py" "$sdf" "$sdf.arrival" "$value" "$run_dir/ports.sdf" "$run_dir/arrival.args"
 neighbour=($(cat "$run_dir/arrival.args"))
 for mode in fast slow; do
     for port in input output; do
@@ -44,24 +46,24 @@ cat > "$run_dir/files.f" <<LIST
 -sdf_macro fakeram_256x128,fakeram_256x64,fakeram7_128x64
 -sdf $value:timed_tb.bench.dut=$sdf
 -sdf $value:timed_tb.bench.dut=$run_dir/ports.sdf
-$repo/rtl/agusan_pkg.sv
+$bench/rtl/agusan_pkg.sv
 ${kit_files[*]}
 -v $seq_file
 $run_dir/timed_cells.v
-$repo/tb/sram_model.sv
-$repo/tb/fakeram_256x128.sv
-$repo/tb/fakeram_256x64.sv
-$repo/tb/fakeram7_128x64.sv
+$bench/tb/sram_model.sv
+$bench/tb/fakeram_256x128.sv
+$bench/tb/fakeram_256x64.sv
+$bench/tb/fakeram7_128x64.sv
 $netlist
-$repo/tb/agusan_slrx_tb.sv
-$repo/tests/netlist/timed_tb.sv
+$bench/tb/agusan_slrx_tb.sv
+$bench/tests/netlist/timed_tb.sv
 LIST
 
 log=$run_dir/$test.log
 start=$(date +%s)
 status=0
 timeout "$limit" poppy sim -f "$run_dir/files.f" --top timed_tb --seed "$seed" --threads "$threads" \
-    --build-threads "$threads" +test="$test" +cases="$repo/tests/cases" "${neighbour[@]}" > "$log" 2>&1 || status=$?
+    --build-threads "$threads" +test="$test" +cases="$bench/tests/cases" "${neighbour[@]}" > "$log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 grep -iE "sdf" "$log" | sort | uniq -c | sort -rn | head -20 || true
 grep -E "^(timed:|TIMED|BENCH FAIL)" "$log" | head -60 || true
