@@ -63,6 +63,16 @@ if {$side in {flat sdc}} {
     puts $stream [join $kept "\n"]
     close $stream
     read_sdc $constraints
+
+    # A pin held at a constant never switches, yet OpenSTA still lets its slew set the output slew of
+    # its gate, and the model writer does not. The arcs out of held pins are cut to match. Otherwise
+    # test_mode, held at 1 in SHIFT, slows the scan_clk edge at the clk_core test mux by about 6 ps at SS.
+    set held_arcs {}
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} { lappend held_arcs {*}[get_timing_edges -from $pin] }
+    }
+    if {[llength $held_arcs]} { set_disable_timing $held_arcs }
+    puts "views: [llength $held_arcs] arcs cut at held pins"
 } else {
     set model $views/${top}_${mode}_$corner.lib
     if {![file readable $model]} { error "views: no model $model" }
