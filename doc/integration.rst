@@ -388,11 +388,43 @@ layout of release 1.2 at SS, fed at the M7 pins, gives 0.78% on VDD
 
 Power on the sustained workload is 63.3 mW at SS in FAST in the same run,
 of which the memories take 36.2 mW and leakage 4.3 mW (release 1.1:
-137.8 mW, with 104.9 mW in the memories). Most of the fall comes from the
-memories' clock gates. Both figures are estimates,
-because the memories' power is taken from the specification (1.2 mW per
-256x128, 0.7 mW per 256x64 and 0.4 mW per 128x64 at 1.05 GHz) and not from
-a model.
+137.8 mW, with 104.9 mW in the memories, in the run signoff-d594cd7). Both
+figures are estimates, because the memories' power is the specification's
+(1.2 mW per 256x128, 0.7 mW per 256x64 and 0.4 mW per 128x64 at 1.05 GHz)
+added to that of their abstract, which has a single typical view.
+
+Most of the fall comes from the memories' clock gates, and that part rests
+on the abstract. Its clock pin draws 1.345 pJ on every edge whatever ce is.
+A compiled SRAM gated internally by its ce would draw much less when idle,
+and the gates would then save mainly its clock pin's load and the clock
+wire's share. The power record of release 1.2, in its opening section,
+splits the 74.5 mW fall at SS in FAST between the power baseline of
+release 1.1 and the power runs of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the fall
+     - mW
+     - Rests on the abstract
+   * - Macro clock pins
+     - 68.4
+     - yes, estimate
+   * - Rest of the macros
+     - 0.3
+     - yes, estimate
+   * - Registers (2.7 mW at their clock pins)
+     - 3.2
+     - no
+   * - Clock tree buffers, gates and nets
+     - 1.4
+     - no
+   * - Combinational logic
+     - 1.2
+     - no
+
+Standard-cell leakage fell by 0.5 mW within the last three parts, which
+sum to 5.8 mW.
 
 Power by mode and corner on the same layout comes from ``make power-modes``,
 which runs the project's own power script on the workload's
@@ -439,7 +471,10 @@ The idle row is sign-off's own power check on the workload's last 375 ns
 (``make power-idle``), after the last LLR beat, with the datapath idle and
 clk_core running. The memories' gates then stay closed (macro power is the
 specification's 27.6 mW and their 3.35 mW of leakage), and most of the rest
-is the clock tree, register clock pins and leakage.
+is the clock tree, register clock pins and leakage. The idle fall from
+125.9 mW on release 1.1 rests on the abstract in the same way, because
+73.4 mW of that figure was the macros' clock pin energy (power baseline of
+release 1.1, idle window).
 
 Test
 ----

@@ -104,12 +104,91 @@ adders are not scaled there):
      - 4.9
      - 4.9
 
+Most of the fall rests on the memories' abstract (the fakeram Liberty
+views). Its clock pin draws 1.345 pJ on every edge whether ce is set or
+not, so a gate closed by ce removes that energy in every cycle without an
+access. A compiled SRAM that gates its own clock with ce would draw much
+less on such an edge, and the memory gates would then save mainly the
+clock pin's load and the clock wire's share. The split below sets the power
+baseline of release 1.1 (run signoff-d594cd7) against the power runs of
+release 1.2 (``make power-modes`` on the layout of commit cd1392a, with the
+activity of run signoff-cd1392a), at SS in FAST, in mW. Each part holds its
+own leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - Release 1.2
+     - Change
+     - Rests on
+   * - Macro adders
+     - 27.6
+     - 27.6
+     - 0
+     - the specification, estimate
+   * - Macro clock pins
+     - 73.5
+     - 5.1
+     - -68.4
+     - the abstract, estimate
+   * - Rest of the macros (3.35 of leakage in both)
+     - 3.8
+     - 3.5
+     - -0.3
+     - the abstract, estimate
+   * - Register clock pins
+     - 10.4
+     - 7.8
+     - -2.7
+     - the kit's cells
+   * - Rest of the registers
+     - 3.7
+     - 3.2
+     - -0.5
+     - the kit's cells
+   * - Clock tree buffers, gates, muxes and nets
+     - 6.7
+     - 5.3
+     - -1.4
+     - the kit's cells
+   * - Combinational logic
+     - 12.1
+     - 10.8
+     - -1.2
+     - the kit's cells
+   * - Total
+     - 137.8
+     - 63.3
+     - -74.5
+     - sum
+   * - Standard-cell leakage, within the parts above
+     - 1.5
+     - 1.0
+     - -0.5
+     - the kit's cells
+
+Of the 74.5 mW, 68.4 mW (92%) is the macros' clock pin energy and 0.3 mW
+the rest of the abstract's figures. The abstract has a single typical view
+(0.7 V), which gives the same figures at SS and TT, so these are estimates.
+The other 5.8 mW comes from the kit's SS cells and does not rest on the
+abstract. It is 3.2 mW in the registers (2.7 mW at their clock pins),
+1.4 mW in the clock tree and 1.2 mW in combinational logic, and 0.5 mW of
+it is standard-cell leakage. The clock tree's part includes the switching
+of the macros' clock nets, which the memory gates save with any memory.
+Without the macros' clock pins the block drew 64.4 mW on release 1.1 and
+58.3 mW on release 1.2. With a real memory, the gates would save about
+0.68 mW at its clock pins for each percent of the 1.345 pJ that it draws
+on an edge without ce.
+
 Memory clock gates
 ------------------
 
 Each memory wrapper now clocks its macro through a clock gate enabled by
-ce. The macro's clock energy fell from 76.9 mW to 8.6 mW (Liberty's part,
-without the adders), and the block's power from 137.8 mW to 68.1 mW. The
+ce. The block's power fell from 137.8 mW to 68.1 mW on power-a. That
+saving is an estimate, because nearly all of it is the abstract's clock pin
+energy (68.4 mW on release 1.2, in the split above). The
 fakeram views time nothing new: ce already had to be set up to the macro's
 clock, and the gate's enable check is on the same net. With the gates in
 SLVT, clk_core's shortest low phase at FF fell to 471.2 ps at the macro

@@ -50,7 +50,7 @@ hold, on parasitics that sign-off extracts itself). The power work is in
 | Setup, fast mode, SS / TT / FF | WNS 0 | +17.4 / +249.3 / +306.2 ps, TNS 0 | +14.9 / +196.0 / +273.3 ps, TNS 0 | sign-off slack |
 | Setup, slow and shift modes, SS / TT / FF | WNS 0 | +324.8 / +363.7 / +384.3 ps, TNS 0 (the clock mux's enable latch, a half-cycle check) | +337.8 / +375.9 / +396.0 ps, TNS 0 | sign-off slack |
 | Hold, every mode, SS / TT / FF | WNS 0 | +22.2 / +14.6 / +10.4 ps | +30.4 / +17.9 / +12.1 ps | sign-off slack |
-| Power, sign-off workload at SS in the fast mode | at most 124.0 mW | 137.8 mW | 63.3 mW (macros 36.2, of which 27.6 the specification's figures; registers 11.0; clock tree 5.3; leakage 4.3) | sign-off power and goals |
+| Power, sign-off workload at SS in the fast mode | at most 124.0 mW | 137.8 mW | 63.3 mW (macros 36.2, of which 27.6 the specification's figures; registers 11.0; clock tree 5.3; leakage 4.3). Of the 74.5 mW fall, 68.4 mW is the memories' clock pin energy in their abstract, an estimate, and 5.8 mW is in registers, clock tree and logic | sign-off power and goals |
 | Power, slow mode and idle | no target | see the power record | see the power record and the integration notes | `make power-modes`, `make power-idle` |
 | clk_core skew at SS | 60 ps | 38.9 ps in both modes | 22.0 ps in both modes | check-layout |
 | Insertion delay from the PLL pin at SS | 380 ps | 342.0 ps (clk_fast), 339.1 ps (clk_slow) | 375.4 ps (clk_fast), 364.9 ps (clk_slow) | check-layout |
@@ -99,7 +99,13 @@ and the LLR skid buffer through gates of their own, and all 42 clock gates
 are RVT cells chosen before the tree is built. A stage after the routed
 repair raises threshold voltages where every mode keeps its margins. Power
 on the sign-off workload fell from 137.8 mW to 63.3 mW, and the goal of at
-most 124.0 mW is part of sign-off. `make signoff` on a clean clone ended in
+most 124.0 mW is part of sign-off. Of that fall, 68.4 mW is the clock pin
+energy that the memories' abstract charges on every edge whatever ce is.
+A compiled SRAM gated internally by its ce would draw much less when idle,
+so that part is an estimate. Another 0.3 mW is the abstract's other
+figures, and 5.8 mW (registers 3.2, clock tree 1.4, combinational logic
+1.2) does not rest on the abstract (power record of release 1.2, against
+the baseline run signoff-d594cd7). `make signoff` on a clean clone ended in
 SIGNOFF PASS (28 checks passed), and the release run on that layout in
 SIGNOFF PASS with the release bars (29 checks passed, every figure equal to
 the record); a first release run had been ended by the machine's memory
