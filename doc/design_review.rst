@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements alone.
 Each finding was worked through with numbers, and the plan was changed for
 it. Findings R1 to R13 come from the first review, S1 to S5 from a second
 reading of the plan, H1 from the reference model's store bookkeeping
-during verification, and V1 from the reset sweep after the release of
-version 1.0. The last column names the test or run that
+during verification, V1 from the reset sweep after the release of
+version 1.0, and E1 to E5 from the review of the plan for the class
+override, the engineering change order of release 1.3. The last column names the test or run that
 covers each one. Runs are those of the top-level testbench
 (``+test=NAME``) unless another script is named.
 
@@ -190,3 +191,49 @@ covers each one. Runs are those of the top-level testbench
      - reset sweep (make resets on the RTL, make resets-final on the final
        netlist: pulses in every cycle of the weight and tap store
        handshakes)
+   * - E1
+     - serious
+     - Routing the ECO's nets with the plain router also rips up neighbours
+       and clock trunk wiring. Insertion has 4.6 ps left (375.4 of 380 ps)
+       and the shortest phase has none, so a moved trunk segment can break
+       either.
+     - Only the ECO's nets are routed, with every other net held as special
+       wiring, and their wires are spliced into the layout. Each new
+       register's leaf is chosen from the start layout's timing of every
+       clock leaf, never the latest or one with the shortest phase.
+     - make eco1-route (wire comparison with the start layout, which fails
+       on any moved clock net but a leaf that gained a register);
+       eco1-check-layout and eco1-clock-duty against release 1.2's figures
+   * - E2
+     - medium
+     - New cells replace fill and the fill is listed under the frozen
+       check's exceptions, but the check does not count fill, so those
+       names match nothing and the release run fails.
+     - No fill under the exceptions, only the added registers.
+     - frozen check of the ECO's sign-off configuration
+   * - E3
+     - medium
+     - The repair after the ECO resizes a start cell and legalization
+       moves it, so cells_moved becomes 1 or more against its goal of 0.
+     - Repair only with added buffers and sizing in place, start cells
+       held in place; a start cell that must change is listed with its
+       reason. The ECO layout met timing without repair.
+     - goals cells_moved and cells_removed of the ECO's sign-off
+   * - E4
+     - medium
+     - A new FORCE or CLASS register placed beside the weight memories
+       joins the nearest leaf, a memory's gated clock, so it misses the
+       load at the span's start and holds a stale value.
+     - New registers join only leaves whose path to the clock root has no
+       clock gate.
+     - make eco1-equiv; the forced-class slots of patterns and ahb on the
+       ECO's final netlist (make eco1-netsim)
+   * - E5
+     - medium
+     - CI ran coverage and mutants only on the frozen RTL, which has no
+       override, so a weakened ECO bench would land with a surviving mutant
+       on the class select.
+     - CI runs the ECO configuration with lock, design, bench, coverage and
+       mutants; the frozen configuration's function run leaves coverage and
+       mutants out, since its RTL and bench are locked.
+     - make eco1-function in make ci

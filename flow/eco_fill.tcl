@@ -1,0 +1,13 @@
+source flow/read.tcl
+set build $::env(STAGE_DIR)
+
+# the routed ECO layout, filled in the gaps that the new cells left, in every threshold voltage
+read_def $::env(ROUTED_DEF)
+filler_placement [concat {*}[lmap vt {R L SL} { lmap master $fill_masters { string cat $master _ASAP7_75t_ $vt } }]]
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $build/drc.rpt
+set report [open $build/drc.rpt]
+puts "eco fill: [regexp -all -line {^\s*violation type} [read $report]] routing violations"
+close $report
+write_db $build/6_1_fill.odb

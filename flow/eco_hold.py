@@ -1,0 +1,51 @@
+"""Scratch layout for the ECO route: every net but the changed ones becomes a special net, its
+wires special wires, so that the router routes only the changed nets and moves no other wire.
+
+openroad -python -no_init -exit flow/eco_hold.py APPLIED.def NETS.txt SCRATCH.def
+"""
+import sys
+
+import odb
+
+sys.path.insert(0, "flow")
+import design as flow
+
+applied_def, nets_path, scratch_def = sys.argv[1:4]
+routed = set(open(nets_path).read().split())
+block = flow.read_layout(applied_def)
+
+held = 0
+shapes = 0
+for net in block.getNets():
+    if net.getName() in routed:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        continue
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    net.setSpecial()
+    for iterm in net.getITerms():
+        iterm.setSpecial()
+    held += 1
+    if wire is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                box = shape.getBox()
+                odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            shapes += 1
+    odb.dbWire_destroy(wire)
+odb.write_def(block, scratch_def)
+print(f"eco hold: {held} nets held as special wiring ({shapes} shapes), {len(routed)} nets left to route")
