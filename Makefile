@@ -22,7 +22,7 @@ LEAKAGE_DB := $(BUILD)/leakage/5_4_leakage.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
 .PHONY: all synth floorplan place cts clock route eco leakage final check check-layout views early signoff FORCE
-all: views $(BUILD)/final/clock.txt
+all: views $(BUILD)/final/clock.txt eco1-all
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -328,56 +328,102 @@ resets-final:
 # what CI runs on every landing
 .PHONY: ci check-slack test check-scan equiv equiv-early netsim modeswitch signoff-layout
 FUNCTION_JOBS ?= $(shell nproc)
+TEST_CHECKS ?= lock,design,bench,coverage,mutants
 test:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci
+	signoff run signoff/$(TOP).toml --only $(TEST_CHECKS) -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci
 	python3 -m pytest -q tests/test_model.py
 	tests/check_cases.sh
 	tests/units/run.sh $(BUILD)/units
 	$(MAKE) pin-tables-check
 
-# CI runs in two lanes. The flow has THREADS cores, and the check lane has the rest (CHECK_CORES)
-# for the function checks, then the placed layout's checks and early sign-off, then the final
-# netlist's checks. Sign-off's layout run follows the flow with CHECK_CORES jobs, because equiv
-# beside it takes THREADS. The netsim and modeswitch runs on the synthesized and placed netlists are
-# left out, since final-sims repeats them on the final netlist, which equiv proves equal to the RTL.
+# Each mode's constraints in the flow's own timer, a session of one thread for each mode: every
+# message of the reader, check_setup, checks that no path times, inputs without a delay that reach
+# one, and the paths of each exception. An exception fails when it matches no path in any mode
+# that reads it.
+.PHONY: check-constraints check-constraints-final
+CONSTRAINTS_PNR = $(subst -threads $(THREADS),-threads 1,$(PNR))
+define check_constraints
+	rm -rf $(BUILD)/constraints/$(1)
+	mkdir -p $(BUILD)/constraints/$(1)
+	for mode in $(MODES); do \
+	    MODE=$$mode $(2) CHECK_REPORT=$(BUILD)/constraints/$(1)/$$mode.txt $(CONSTRAINTS_PNR) flow/check_constraints.tcl \
+	        > $(BUILD)/constraints/$(1)/$$mode.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in $(MODES); do \
+	    grep "^constraints $$mode: " $(BUILD)/constraints/$(1)/$$mode.log || tail -20 $(BUILD)/constraints/$(1)/$$mode.log; \
+	done; \
+	awk -F '\t' '$$1 == "exception" { key = $$2 " " $$3; if (!(key in seen)) { seen[key] = 1; count++ } if ($$4 > 0) matched[key] = 1 } \
+	    END { for (key in seen) if (!(key in matched)) { print "constraints: " key " matches no path in any mode"; failed = 1 } \
+	          if (!failed) print "constraints: " count " exceptions, each matches a path in some mode"; exit failed }' \
+	    $(foreach mode,$(MODES),$(BUILD)/constraints/$(1)/$(mode).txt) || status=1; \
+	exit $$status
+endef
+
+check-constraints: $(PLACED_DB)
+	$(call check_constraints,placed,LAYOUT_DB=$(PLACED_DB))
+
+check-constraints-final: $(FINAL_DEF)
+	$(call check_constraints,final,LAYOUT_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef)
+
+# CI runs in two lanes. The flow has THREADS cores, and after the final layout its lane goes on with
+# the proof of the final netlist and the ECO: its layout through GDS, then its proof. The check lane
+# has the rest (CHECK_CORES) for the function checks of the frozen design and of the ECO, then the
+# placed layout's checks and early sign-off, then the final layout's checks beside sign-off's layout
+# run. The frozen RTL and testbench are locked, so CI takes lock, design and bench of them, and
+# coverage and mutants of the ECO's copy. Sign-off's layout run in CI leaves constrained, exceptions
+# and sdc to make signoff: those three mode audits took 23 minutes each, and the constraint gates
+# of the placed and final layouts find unconstrained ends and constraints that match nothing in
+# seconds. The netsim and modeswitch runs on the synthesized and placed netlists are left out,
+# since final-sims repeats them on the final netlist, which equiv proves equal to the RTL.
 CHECK_CORES = $(shell cores=$$(( $$(nproc) - $(THREADS) )); echo $$(( cores < 2 ? 2 : cores )))
-.PHONY: ci-function ci-placed ci-final
+.PHONY: ci-function ci-placed ci-final ci-eco
 ci:
-	$(MAKE) -j 3 --output-sync=target signoff-layout ci-final \
-	    FUNCTION_JOBS=$(CHECK_CORES) SIGNOFF_LAYOUT_JOBS=$(CHECK_CORES)
+	$(MAKE) -j 3 --output-sync=target signoff-layout ci-final ci-eco \
+	    FUNCTION_JOBS=$(CHECK_CORES) SIGNOFF_LAYOUT_JOBS=$(CHECK_CORES) TEST_CHECKS=lock,design,bench \
+	    SIGNOFF_LAYOUT_CHECKS=placement,macros,grid,routing,slack
 	$(MAKE) pin-tables-check PINS_DEF=$(FINAL_DEF)
 
 # synthesis runs two jobs of eight threads, so the checks wait for it
 ci-function: $(NETLIST)
 	$(MAKE) test
+	$(MAKE) eco1-function
 
 # early takes sign-off's default of a job for each core it may use, so it gets the lane's cores only
 ci-placed: ci-function $(BUILD)/place/timing.txt
-	$(MAKE) check check-slack check-scan
+	$(MAKE) check check-slack check-scan check-constraints
 	taskset -c 0-$$(( $(CHECK_CORES) - 1 )) $(MAKE) early
 
-# the final netlist's checks wait for early, so that equiv's threads stay within the lane
 ci-final: ci-placed final
-	$(MAKE) check-layout
+	$(MAKE) check-layout check-constraints-final
 	$(MAKE) final-sims
+
+# the flow's lane once the final layout stands
+ci-eco: final
 	$(MAKE) equiv
+	$(MAKE) eco1-final
+	$(MAKE) eco1-equiv
 
 # The three mode audits behind constrained, exceptions and sdc take one core each for about 23
 # minutes and start once all nine scenes are timed. With fewer than three jobs they queue.
 SIGNOFF_LAYOUT_JOBS ?= $(shell nproc)
+SIGNOFF_LAYOUT_CHECKS ?= placement,macros,grid,routing,constrained,exceptions,sdc,slack
 
 # sign-off's layout and timing checks on the final layout: illegal macros, open supplies, unrouted
 # nets, unconstrained ends, exceptions that match nothing and negative slack fail unless pending
 signoff-layout: $(FINAL_DEF)
-	signoff run signoff/$(TOP).toml --only placement,macros,grid,routing,constrained,exceptions,sdc,slack \
-	    -j $(SIGNOFF_LAYOUT_JOBS) --out $(BUILD)/signoff/layout
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_LAYOUT_CHECKS) -j $(SIGNOFF_LAYOUT_JOBS) --out $(BUILD)/signoff/layout
 
-# The whole sign-off of the final layout, recorded in runs/signoff.csv, then the project's own checks
-# on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF PASS and
-# every own check passes.
+# The release is the ECO layout: make signoff builds release 1.2's layout, the ECO on it, and runs
+# the ECO's whole sign-off and own checks (eco/eco1.mk).
+.PHONY: signoff-frozen
+signoff: eco1-signoff
+
+# The whole sign-off of release 1.2's final layout, recorded in runs/signoff.csv, then the project's
+# own checks on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF
+# PASS and every own check passes.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OWN := check-layout check-scan-final netsim-final modeswitch-final resets-final clock-duty modeswitch-timed views-check equiv
-signoff: all
+signoff-frozen: views $(BUILD)/final/clock.txt
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/own.txt
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff/run.log; \
@@ -420,3 +466,5 @@ INTERFACE_DOC ?= doc/interface.rst
 .PHONY: pin-tables-check
 pin-tables-check:
 	python3 doc/pin_tables.py --doc $(INTERFACE_DOC) $(if $(PINS_DEF),--def $(PINS_DEF))
+
+include eco/eco1.mk

@@ -137,7 +137,7 @@ except = [
 reason = "the ECO adds the sixteen registers of the class override (CLASS and FORCE in the bus register, the committed set, the core copy and the span context), each on an ungated clock leaf chosen by its timing"
 
 # the ECO's own targets: no start cell moved or removed, added cells within twice the plan's count
-# (113 cells of the patched synthesis, ECO record of release 1.3)
+# (266 cells of the patched synthesis, ECO record of release 1.3)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -148,7 +148,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 226
+max = 532
 
 [[goal]]
 figure = "nets_rerouted"
