@@ -5,6 +5,16 @@ Agusan-SLRX is delivered as one flat hard block, ``agusan_slrx``, for the
 ASAP7 kit. This page gives what chip integration needs beyond the ports and
 registers of the interface specification.
 
+Release 1.3 is an engineering change order on the layout of release 1.2.
+For integration it changes two things. CFG_DOPPLER gains CLASS [6:4] and
+FORCE [8] (interface specification, register table), which hold the Doppler
+class at a chosen value for lab, drive and fixed-Doppler conformance runs.
+Both reset to 0, so software that never writes them sees release 1.2's
+behaviour, except that CFG_DOPPLER now reads back what was written to those
+bits. The hand-off views are written again from the ECO layout. The
+outline, the pins and their order, the macros and the clock tree are those
+of release 1.2, and the clock arrivals below hold for both releases.
+
 Outline and pins
 ----------------
 
@@ -154,8 +164,8 @@ integration uses (OpenROAD for the abstract, layout and netlist, OpenSTA for
 the models and constraints, KLayout for the GDS) and reads the routed
 database with the place-and-route tool that wrote it. It fails on any load
 error, missing file or disagreement. The figures below come from
-``make views-check`` in the run ``signoff-cd1392a`` (``make signoff``), on
-the views of release 1.2.
+``make eco1-views-check`` on the views of release 1.3, written from the ECO
+layout of commit 04e60e7.
 
 The models treat the on-chip variation derate of the block's constraints
 (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the SRAMs) as
@@ -248,33 +258,33 @@ from the flat figure by more than 5 ps or 2% of it, whichever is larger.
      - Beyond tolerance
    * - FAST, SS
      - 1,500
-     - -2.2 ps (scan_in[8] hold rise)
-     - -1.8 ps (llr_valid late rise)
+     - +0.8 ps (ahb_haddr[7] setup fall)
+     - +1.2 ps (llr_data[57] late fall)
      - 0
    * - FAST, FF
      - 1,500
-     - -0.8 ps (scan_in[15] hold rise)
-     - +0.6 ps (ahb_hrdata[20] late rise)
+     - +0.2 ps (ahb_haddr[5] setup fall)
+     - +0.9 ps (llr_data[11] late fall)
      - 0
    * - SLOW, SS
      - 1,500
-     - -2.5 ps (scan_in[8] hold rise)
-     - -1.9 ps (llr_valid late rise)
+     - +0.8 ps (ahb_haddr[7] setup fall)
+     - +1.3 ps (llr_data[3] late fall)
      - 0
    * - SLOW, FF
      - 1,500
-     - -0.8 ps (scan_in[15] hold rise)
-     - +0.6 ps (ahb_hrdata[20] late rise)
+     - +0.2 ps (ahb_haddr[5] setup fall)
+     - +0.9 ps (llr_data[73] late fall)
      - 0
    * - SHIFT, SS
      - 1,568
-     - -6.0 ps (scan_in[8] hold rise, 122.3 against 128.3)
-     - -8.4 ps (grid_ready late fall, 566.9 against 575.3)
-     - 176
+     - +0.9 ps (ahb_haddr[7] setup fall)
+     - +1.5 ps (llr_data[23] late fall)
+     - 0
    * - SHIFT, FF
      - 1,568
-     - -2.1 ps (scan_in[15] hold rise)
-     - -3.2 ps (llr_valid late fall)
+     - +0.4 ps (ahb_haddr[7] setup fall)
+     - +0.8 ps (llr_data[11] late fall)
      - 0
 
 The place-and-route tool can time the inputs of a gate that carry one signal
@@ -284,24 +294,23 @@ former, ten input arcs at six ports
 asked up to 21.8 ps more setup or hold than the flat timing (ahb_hsel hold
 fall at FAST and SS, -23.4 ps against -45.2 ps).
 
-In SHIFT, test_mode, rst_n and hresetn are held by case analysis, and
-OpenSTA still counts the slew of a held gate input into the gate's output
-slew, while the model writer does not. A held input cannot switch, so the
-model is the closer of the two. On the views of commit 4ae1501 this put one
-arc (ahb_hsel setup fall at SHIFT and SS) 5.04 ps off, just beyond the
-limit. On release 1.1 the SHIFT models were up to 6.4 ps faster than the
-block's sign-off timing, with every arc within tolerance. Against the 10 ns
-scan_clk period such a difference in a setup or clock-to-output arc is
-immaterial. These three inputs have no arc in SHIFT in either timing, and
-ahb_htrans[0], which is not connected, has none in any mode.
-
-On release 1.2, ``make views-check`` fails at SHIFT and SS. The models of
-88 inputs (grid_*, llr_ready, scan_en and scan_in[1] to scan_in[15]) ask
-5.5 to 6.0 ps less hold than the block's flat timing, rise and fall alike,
-against the limit of 5.0 ps. The model is thus optimistic for the hold of
-these inputs in SHIFT at SS, by at most 6.0 ps. The cause has not been
-established. Every other mode and corner is within tolerance, and so are
-all the output arcs at SHIFT and SS (2% of 575.3 ps is 11.5 ps).
+In SHIFT, test_mode, rst_n and hresetn are held by case analysis. OpenSTA
+still counts the slew of a held gate input into the gate's output slew,
+while the model writer does not. A held input cannot switch, so the model
+is right, and the block's flat timing in ``make views-check`` cuts the
+timing arcs out of held pins, as the model writer does. On release 1.2 the
+held test_mode net, with a slew of 119.7 ps at SS, had delayed the scan_clk
+edge at every clk_core register by 5.7 ps in the flat timing, so that the
+SHIFT models at SS seemed to ask 5.5 to 6.0 ps less hold at 88 inputs than
+the flat timing. With the arcs cut, every model of release 1.2 and of
+release 1.3 agrees with the flat timing within 1.5 ps. The SHIFT models
+give the hold of the grid and LLR inputs, scan_en and scan_in[1] to
+scan_in[15] as before (143.1 ps rise and 148.6 ps fall at grid_data[0] at
+SS, at zero transition on release 1.2), and these are the block's hold
+requirements. No hold margin beyond them is needed at these inputs.
+Sign-off's own timing of the block keeps OpenSTA's reading, which is the
+safe side by up to 6 ps in SHIFT at SS. ahb_htrans[0], which is not
+connected, has no arc in any mode.
 
 On the views of commit 4ae1501, a model with one arc changed by 20 ps
 (llr_data[138] late rise at FAST and

@@ -200,3 +200,102 @@ shift reaches every register behind a register gate through the gate's
 test pin, and the scan run on the final netlist shifts all 34,469 bits.
 Sign-off's mutant draw on this RTL leaves the same four survivors as on
 release 1.1.
+
+Class override cases
+--------------------
+
+The class override of release 1.3 is checked by cases added to three of
+the existing runs, since the bench already has the twelve runs that
+sign-off allows. Each added case follows the run's earlier slots, which are
+generated as before. Every slot is bit-exact against the reference model,
+which takes CLASS and FORCE with the configuration that closes the span. For
+each forced slot the generator picks a CLASS that the tracker gives to none
+of the slot's spans and writes both into the case map (for example
+``classes [5, 5, 5] (FORCE, tracker [3, 4, 4])``). Over the forced slots,
+every bit of CLASS is both 0 and 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What is checked
+   * - patterns
+     - a slot forced to CLASS 5 (DMRS at 1, 5 and 9, SYM_LAST 12), a slot
+       forced to CLASS 6 that ends on its last DMRS symbol, then a slot
+       with FORCE cleared and CLASS 6 kept
+     - every span uses CLASS, the extrapolation span too. The last span of
+       the short slot is still forced to CLASS 6, although the next set,
+       with FORCE cleared, is in force before its class is decided. The
+       last slot has the tracker's classes (3, 1, 1), so the tracker ran on
+       through the forced slots
+   * - ahb
+     - CFG_DOPPLER written with all ones, zero, 0xFFFFFEA4 and 0xFFFFFFDB,
+       then a slot forced to CLASS 3, with CLASS 6 and COMMIT written while
+       it runs
+     - the reads give 0x177, 0, 0x024 and 0x153. A CFG_DOPPLER write after
+       the COMMIT is refused and the register reads the committed value.
+       Each slot is decoded with its own CLASS
+   * - stall_llr
+     - a slot forced to CLASS 1, then CLASS 4 committed for the next slot,
+       with llr_ready low from the middle of the forced slot's first span
+       until the grid backs up
+     - the forced slot's extrapolation fetch still waits when the next
+       slot's first span closes and loads the new CLASS. The waiting fetch
+       keeps CLASS 1
+
+The stall_llr case depends on the cycle timing of the release 1.3 RTL. A
+scratch probe of the fetch queue saw exactly one fetch of the forced slot
+waiting at that moment. A stall from the last data symbol of the slot
+before, or from the forced slot's second span, left no fetch waiting, so the
+stall point must be checked again if the fetch or lane pipeline changes.
+Two altered copies of the RTL, kept out of the repository, showed which case
+guards which rule. Applying the override when a fetch issues, instead of
+when it is queued, failed only stall_llr. Reading CLASS and FORCE from the
+configuration in force, instead of the span's context, failed only patterns.
+
+The three runs were seen to fail on the release 1.2 RTL and on its final
+netlist, which the netlist simulation ran with the release 1.3 cases. There
+CFG_DOPPLER reads back IIR_SHIFT alone, and every forced slot is decoded
+with the tracker's class. The first failures on the netlist were::
+
+    ahb        BENCH FAIL at 401.950 ns, op 28: read of 0x028 gave 0x00000007, expected 0x00000177 under mask 0xffffffff
+               BENCH FAIL at 11679.812 ns, op 813: beat 543 differs: count 32 last 0, expected count 32 last 0
+    patterns   BENCH FAIL at 55184.308 ns, op 2394: beat 7748 differs: count 16 last 0, expected count 16 last 0
+    stall_llr  BENCH FAIL at 57213.972 ns, op 1840: beat 4532 differs: count 16 last 0, expected count 16 last 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First failing beat
+     - Failures on the netlist
+     - Failures on the RTL
+   * - ahb
+     - 543, first beat of the slot forced to CLASS 3
+     - 1,300
+     - 1,300
+   * - patterns
+     - 7,748, first beat of the slot forced to CLASS 5
+     - 545
+     - 545
+   * - stall_llr
+     - 4,532, first beat of the slot forced to CLASS 1
+     - 486
+     - 486
+
+Every earlier beat of these runs matched, and the netlist monitor reported
+no clock or output fault.
+
+The cases live in the ECO's patch with the changed generator and model, so
+they run on the copy that ``make eco1-src`` builds, never on the locked
+cases. Sign-off's function checks of the ECO configuration
+(``make eco1-function``: lock, design, bench, coverage and mutants, run on
+the sources of commit 04e60e7) pass on the patched RTL and bench: 99.03%
+of lines (1,846 of 1,864) and 97.55% of branches (957 of 981), mutants
+28 of 30 and 18 of 20. The survivors are release 1.2's four (numbers 8, 16,
+93 and 102, the last being release 1.2's 101 renumbered). Two mutants fell
+in the new logic, FORCE stuck at 1 and the CFG_DOPPLER write, and both
+were caught. On the ECO's final netlist the runs stall_grid, rate_open,
+ahb and patterns pass with the patched cases (``make eco1-netsim``), and
+the ECO's netlist is proved equal to the patched RTL (``make eco1-equiv``).
