@@ -24,6 +24,9 @@ for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
     wire = net.getWire()
+    # The clock tree above the leaves is held one track wider on M4 and up, so that no new wire runs
+    # beside it: coupling to a trunk changes the phases at every register below it.
+    trunk = net.getName().startswith("clknet") and "leaf" not in net.getName()
     net.setSpecial()
     for iterm in net.getITerms():
         iterm.setSpecial()
@@ -44,7 +47,10 @@ for net in block.getNets():
                 odb.dbSBox_create(swire, via, x, y, "NONE")
             else:
                 box = shape.getBox()
-                odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+                layer = shape.getTechLayer()
+                grow = layer.getPitch() if trunk and layer.getRoutingLevel() >= 4 else 0
+                odb.dbSBox_create(swire, layer, box.xMin() - grow, box.yMin() - grow, box.xMax() + grow,
+                                  box.yMax() + grow, "NONE")
             shapes += 1
     odb.dbWire_destroy(wire)
 odb.write_def(block, scratch_def)
