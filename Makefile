@@ -34,11 +34,12 @@ leakage: $(LEAKAGE_DB)
 final: $(BUILD)/final/$(TOP).gds
 
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is
-# rewritten only when they differ, so make's dates follow the content.
+# rewritten only when they differ, so make's dates follow the content. The new stamp is written
+# to a file of its own shell, since CI's two lanes may check one stamp at the same time.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "stamp: $@ changed"; fi
 endef
 
 # synthesis
