@@ -125,6 +125,13 @@ def free(row, x0, x1):
 
 def anchor(name):
     points = []
+    # a branch buffer stands among the new cells that it drives
+    if "anchor_cells" in plan["cells"][name]:
+        boxes = [insts[cell].getBBox() for cell in plan["cells"][name]["anchor_cells"]]
+        if not all(insts[cell].isPlaced() for cell in plan["cells"][name]["anchor_cells"]):
+            return None
+        return (sum((b.xMin() + b.xMax()) // 2 for b in boxes) // len(boxes),
+                sum((b.yMin() + b.yMax()) // 2 for b in boxes) // len(boxes))
     for pin, net_name in plan["cells"][name]["pins"].items():
         if pin == "CLK" or pin == "SE":
             continue

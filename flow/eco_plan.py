@@ -317,6 +317,69 @@ if wrong or ports:
     sys.exit(f"eco plan: the edit still differs at {wrong[:5]} {ports[:5]}")
 print("eco plan: every register and output of the edited start computes the patched function")
 
+# A start net that feeds several new cells gets a buffer beside them, so that its own driver sees
+# one more load and the new branch its own driver: three start nets of the read decode had reached
+# 0.54 ns of slew against 0.32 with 20 to 30 new loads each.
+BRANCH_LOADS = 2
+start_nets = set(start.driver) - set(new_nets) - set(new_register_nets.values())
+branches = {}
+for name, cell in new_cells.items():
+    for pin, net in cell["pins"].items():
+        if net in start_nets and pin not in ("CLK", "SE", "SI") and library[cell["master"]]["pins"].get(pin) == "input":
+            branches.setdefault(net, []).append((name, pin))
+buffered = 0
+for net, pins in sorted(branches.items()):
+    if len(pins) < BRANCH_LOADS:
+        continue
+    branch = new_net("b")
+    buffer = add_cell("BUFx4f_ASAP7_75t_R", {"A": net, "Y": branch})
+    new_cells[buffer]["anchor_cells"] = sorted({name for name, pin in pins})
+    for name, pin in pins:
+        new_cells[name]["pins"][pin] = branch
+        start.loads[net].remove((name, pin))
+        start.loads.setdefault(branch, []).append((name, pin))
+    buffered += 1
+print(f"eco plan: {buffered} start nets feed their new loads through a buffer")
+refresh()
+wrong = [key for key in sorted(patched_registers)
+         if start.next_state(start_registers.get(key) or register_cells[key][0])
+         != patched.next_state(patched_registers[key])]
+if wrong:
+    sys.exit(f"eco plan: the buffered edit differs at {wrong[:5]}")
+
+# New gates that drive three loads or more take a variant of at least unit strength, since the
+# copies keep the patched synthesis's small sizes but their loads lie further apart.
+def strength(master):
+    match = re.search(r"x(p?\d+(?:p\d+)?)_ASAP7", master)
+    if match is None:
+        return 99.0
+    size = match.group(1)
+    return float(size.replace("p", ".")) if not size.startswith("p") else float("0." + size[1:])
+
+
+def family(master):
+    info = library[master]
+    return (tuple(sorted(info["pins"].items())), tuple(sorted(info["functions"].items())), master.rsplit("_", 1)[1])
+
+
+variants = {}
+for master in library:
+    if library[master]["kind"] == "comb" and re.search(r"x(p?\d+(?:p\d+)?)_ASAP7", master):
+        variants.setdefault(family(master), []).append(master)
+sized = 0
+for name, cell in new_cells.items():
+    master = cell["master"]
+    if library[master]["kind"] != "comb" or strength(master) >= 1:
+        continue
+    outputs = [net for pin, net in cell["pins"].items() if library[master]["pins"].get(pin) == "output"]
+    if max(len(start.loads.get(net, [])) for net in outputs) < 3:
+        continue
+    stronger = sorted((strength(m), m) for m in variants.get(family(master), []) if strength(m) >= 1)
+    if stronger:
+        cell["master"] = start.cells[name]["master"] = stronger[0][1]
+        sized += 1
+print(f"eco plan: {sized} new gates with three loads or more take a stronger variant")
+
 # an output of a copied adder that nothing reads stays unconnected
 for net in list(new_nets):
     if not start.loads.get(net) and net not in new_register_nets.values():
