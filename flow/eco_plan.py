@@ -347,8 +347,9 @@ wrong = [key for key in sorted(patched_registers)
 if wrong:
     sys.exit(f"eco plan: the buffered edit differs at {wrong[:5]}")
 
-# New gates that drive three loads or more take a variant of at least unit strength, since the
-# copies keep the patched synthesis's small sizes but their loads lie further apart.
+# New gates take a variant of at least unit strength, since the copies keep the patched
+# synthesis's small sizes but their loads lie further apart: a NAND2xp33 with one load 0.39 ns
+# of slew at its load.
 def strength(master):
     match = re.search(r"x(p?\d+(?:p\d+)?)_ASAP7", master)
     if match is None:
@@ -371,14 +372,11 @@ for name, cell in new_cells.items():
     master = cell["master"]
     if library[master]["kind"] != "comb" or strength(master) >= 1:
         continue
-    outputs = [net for pin, net in cell["pins"].items() if library[master]["pins"].get(pin) == "output"]
-    if max(len(start.loads.get(net, [])) for net in outputs) < 3:
-        continue
     stronger = sorted((strength(m), m) for m in variants.get(family(master), []) if strength(m) >= 1)
     if stronger:
         cell["master"] = start.cells[name]["master"] = stronger[0][1]
         sized += 1
-print(f"eco plan: {sized} new gates with three loads or more take a stronger variant")
+print(f"eco plan: {sized} new gates take a variant of unit strength")
 
 # an output of a copied adder that nothing reads stays unconnected
 for net in list(new_nets):
