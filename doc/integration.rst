@@ -20,7 +20,8 @@ Outline and pins
 
 The block is a 3:2 rectangle with its long edge west, 216.864 x 325.35 um
 (70,557 um2), with a core of 214.704 x 323.19 um. These are the figures of
-every release (layouts of commits 1f09855, d594cd7 and cd1392a), fixed at
+every release (layouts of commits 1f09855, d594cd7, cd1392a and, through the
+ECO, a25e7d4), fixed at
 RTL freeze from 63% utilization of the frozen netlist. The grid and LLR pins are on M4 on the
 west edge, and every other pin is on M5 on the north edge. The interface
 specification (section Pin order) gives the grid and LLR pins one by one.
