@@ -67,3 +67,7 @@ signoff-cd1392a,cd1392a,final,fast,14.9,0.0,12.1,,0,,make signoff on a clean clo
 signoff-cd1392a,cd1392a,final,slow,337.8,0.0,12.1,,0,,make signoff; slow and shift setup +337.8 / +375.9 / +396.0 ps SS / TT / FF
 drc-cd1392a-seeds,cd1392a,final,,,,,,0,,sign-off drc --seed 1 to 4 on the layout of signoff-cd1392a; with its default draw 312 distinct windows of 726; no judged marker
 release-1.2,cd1392a,final,fast,14.9,0.0,12.1,,0,,signoff run --release -j 4 on the layout of signoff-cd1392a; SIGNOFF PASS 29 checks; record equal; a first run at -j 5 was ended by the out-of-memory killer
+eco1-first,f5a3f3d,final,fast,8.2,0.0,12.3,,0,,ECO of release 1.3 first layout (101 then 239 cells); eqcheck against the patched synthesis found ahb_hrdata[4] and [6] different from a signature match on a rare decode; nets with rare signatures are now built
+eco1-grid,ef43f79,final,,,,,,0,,sign-off grid failed on 1014 supply pins of new cells and fill (fill stage read a DEF without supply rules); fixed; electrical failed on 55 slew pins at SS (0.54 ns)
+eco1-a25e7d4,a25e7d4,final,fast,8.6,0.0,12.3,,0,,ECO layout of release 1.3: 291 cells added (52 branch buffers, 145 gates sized to unit strength), none moved or removed; sign-off electrical and slack pass (--only); eqcheck EQUIVALENT; shortest clk_core phase 469.72 ps SS / 472.44 ps FF
+ci-aff98c2,aff98c2,final,,,,,,0,,CI on a clean clone with empty HOME: exit 0 in 2497 s (42 min) with make signoff of another clone sharing the machine; constraint gates in place of sign-off's three mode audits
