@@ -16,3 +16,20 @@ agusan_slrx,setup_slack_ns,0.014942
 agusan_slrx,synth_cells,93892
 agusan_slrx,timed_endpoints,112035
 agusan_slrx,wire_length_um,843612
+agusan_slrx_eco1,bench_lanes,1
+agusan_slrx_eco1,bench_latency_cycles,28
+agusan_slrx_eco1,bench_span_cycles,5087
+agusan_slrx_eco1,cell_area_um2,15593.8
+agusan_slrx_eco1,core_area_um2,69390.2
+agusan_slrx_eco1,die_area_um2,70556.7
+agusan_slrx_eco1,excepted_endpoints,3156
+agusan_slrx_eco1,exceptions,34
+agusan_slrx_eco1,hold_slack_ns,0.01208
+agusan_slrx_eco1,max_delays_ns,5.48688
+agusan_slrx_eco1,period_ns,0.95238
+agusan_slrx_eco1,power_mw,63.3336
+agusan_slrx_eco1,re_per_lane_cycle,1.0002
+agusan_slrx_eco1,setup_slack_ns,0.014808
+agusan_slrx_eco1,synth_cells,93457
+agusan_slrx_eco1,timed_endpoints,112147
+agusan_slrx_eco1,wire_length_um,846701
