@@ -78,13 +78,45 @@ Layout
        clk_core phase at the registers 469.72 ps high at SS and 472.44 ps low
        at FF (release 1.2: 469.73 and 472.43), mux output unchanged
 
-Sign-off's frozen check (``--only grid,frozen`` on the ECO layout of this
-session before the branch buffers) gave cells_moved 0, cells_removed 0 and
-cells_resized 0, with the 16 new registers under except. The figures of
-the layout of commit a25e7d4 come from its clean-clone run.
+Sign-off's frozen check of the layout of commit a25e7d4 (run
+signoff-a25e7d4, ``make signoff`` on a clean clone) gave cells_added 291,
+cells_moved 0, cells_removed 0, cells_resized 0 and nets_rerouted 538, with
+the 16 new registers under except; ports, pins, pin order, outline,
+placement and clock tree otherwise unchanged.
 
-Timing, flow's own report on extracted parasitics (ps)
--------------------------------------------------------
+Sign-off timing, before (release 1.2, run signoff-cd1392a) and after (run
+signoff-a25e7d4), WNS in ps, TNS 0 in every scene:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF, before
+     - Setup SS / TT / FF, after
+     - Hold SS / TT / FF, before
+     - Hold SS / TT / FF, after
+   * - fast
+     - +14.9 / +196.0 / +273.3
+     - +14.8 / +194.3 / +272.9
+     - +30.4 / +17.9 / +12.1
+     - +30.4 / +17.9 / +12.1
+   * - slow
+     - +337.8 / +375.9 / +396.0
+     - +337.8 / +375.9 / +396.0
+     - +30.4 / +17.9 / +12.1
+     - +30.4 / +17.9 / +12.1
+   * - shift
+     - +337.8 / +375.9 / +396.0
+     - +337.8 / +375.9 / +396.0
+     - +30.4 / +17.9 / +12.1
+     - +30.4 / +17.9 / +12.1
+
+Power 63.33 mW against 63.31 mW, IR drop 0.78% VDD and 0.69% VSS as
+before, skew 22.1 ps (22.0), insertion 375.4 / 364.9 ps (unchanged), SLVT
+8.4% (10,186 of 120,749 logic cells).
+
+Flow timing on extracted parasitics (ps)
+---------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -169,10 +201,15 @@ What failed on the way
 Checks
 ------
 
-- ``make eco1-equiv``: EQUIVALENT, 3,594 compare points, 247 s.
+- ``make signoff`` on a clean clone of a25e7d4: SIGNOFF PASS, 29 checks;
+  own checks pass but clock-duty and modeswitch-timed (open, 469.72 ps at SS
+  and 472.44 ps at FF at the registers).
+- ``make eco1-equiv``: EQUIVALENT, 3,594 compare points.
 - ``make eco1-function`` (lock, design, bench, coverage, mutants on the
   patched copy): coverage 99.03% / 97.55%, mutants 28 of 30 and 18 of 20.
 - ``make eco1-check-scan``: 34,837 bits over 3,084 shifts, 0 wrong.
 - ``make eco1-netsim``: stall_grid, rate_open, ahb and patterns pass on the
-  ECO's netlist; ``make eco1-modeswitch``: 8 switches, phases 476 ps.
+  ECO's netlist, no unknown control output after reset;
+  ``make eco1-modeswitch``: 8 switches, phases 476 ps; ``make eco1-resets``:
+  12 of 12.
 - ``make eco1-views-check``: every view reads back and agrees.

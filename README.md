@@ -42,41 +42,40 @@ repository as it lands.
 
 The release 1.2 column comes from `signoff-cd1392a`, `make signoff` on a
 clean clone of commit cd1392a, and the release run on that layout. The
-release 1.3 column comes from the ECO layout of commit a25e7d4: the
-project's own checks on it as the working tree builds it (the build is
-exact, and the clean clone rebuilt release 1.2's DEF bit for bit), and
-sign-off's figures from `make signoff` on a clean clone of that commit
-where the release record gives them. The power work is in
+release 1.3 column comes from `signoff-a25e7d4`, `make signoff` on a
+clean clone of commit a25e7d4, which rebuilt release 1.2's DEF bit for bit
+and the ECO on it; own checks marked so ran on the same layout as the
+working tree builds it (equal DEF digest). The power work is in
 [runs/2026-12-24-power.rst](runs/2026-12-24-power.rst), the ECO in
 [runs/2026-12-25-eco-1.3.rst](runs/2026-12-25-eco-1.3.rst).
 
 | Target | Limit | Release 1.2 (layout of commit cd1392a) | Release 1.3 (ECO layout of commit a25e7d4) | Check |
 |---|---|---|---|---|
-| Setup, fast mode, SS / TT / FF | WNS 0 | +14.9 / +196.0 / +273.3 ps, TNS 0 | pending: `make signoff` of a clean clone of a25e7d4 is running | sign-off slack |
-| Setup, slow and shift modes, SS / TT / FF | WNS 0 | +337.8 / +375.9 / +396.0 ps, TNS 0 | pending: `make signoff` of a clean clone of a25e7d4 is running | sign-off slack |
-| Hold, every mode, SS / TT / FF | WNS 0 | +30.4 / +17.9 / +12.1 ps | pending: `make signoff` of a clean clone of a25e7d4 is running | sign-off slack |
-| Power, sign-off workload at SS in the fast mode | at most 124.0 mW | 63.3 mW (macros 36.2, of which 27.6 the specification's figures; registers 11.0; clock tree 5.3; leakage 4.3). Of the 74.5 mW fall from release 1.1, 68.4 mW is the memories' clock pin energy in their abstract, an estimate, and 5.8 mW is in registers, clock tree and logic | pending: `make signoff` of a clean clone of a25e7d4 is running | sign-off power and goals |
+| Setup, fast mode, SS / TT / FF | WNS 0 | +14.9 / +196.0 / +273.3 ps, TNS 0 | +14.8 / +194.3 / +272.9 ps, TNS 0 | sign-off slack |
+| Setup, slow and shift modes, SS / TT / FF | WNS 0 | +337.8 / +375.9 / +396.0 ps, TNS 0 | +337.8 / +375.9 / +396.0 ps, TNS 0 | sign-off slack |
+| Hold, every mode, SS / TT / FF | WNS 0 | +30.4 / +17.9 / +12.1 ps | +30.4 / +17.9 / +12.1 ps | sign-off slack |
+| Power, sign-off workload at SS in the fast mode | at most 124.0 mW | 63.3 mW (macros 36.2, of which 27.6 the specification's figures; registers 11.0; clock tree 5.3; leakage 4.3). Of the 74.5 mW fall from release 1.1, 68.4 mW is the memories' clock pin energy in their abstract, an estimate, and 5.8 mW is in registers, clock tree and logic | 63.3 mW (63.334; macros 36.2, sequential 11.0, combinational 10.8, clock 5.3, leakage 4.3) | sign-off power and goals |
 | clk_core skew at SS | 60 ps | 22.0 ps in both modes | 22.1 ps in both modes | check-layout |
 | Insertion delay from the PLL pin at SS | 380 ps | 375.4 ps (clk_fast), 364.9 ps (clk_slow) | 375.4 ps (clk_fast), 364.9 ps (clk_slow) | check-layout |
 | clk_core phases, every one | at least 476 ps | missed: 469.73 ps high at the registers at SS, 472.43 ps low at FF; mux output 475.5 / 475.2 ps; timed run 474.3 / 475.4 ps at clk_core | missed: 469.72 ps high at the registers at SS, 472.44 ps low at FF; mux output 475.5 / 475.2 ps | clock-duty, timed mode-switch run |
-| clk_core phases at rate switches, zero delay | at least 476 ps | 476 ps over 8 switches, LLRs bit-exact | pending: `make signoff` of a clean clone of a25e7d4 is running | mode-switch run, final netlist |
+| clk_core phases at rate switches, zero delay | at least 476 ps | 476 ps over 8 switches, LLRs bit-exact | 476 ps over 8 switches, LLRs bit-exact | mode-switch run, final netlist |
 | SLVT share of logic cells | at most 28% | 8.4% (10,174 of 120,458) | 8.4% (10,186 of 120,749) | check-layout |
-| Static IR drop at SS | 3% per rail | 0.78% on VDD, 0.69% on VSS | pending: `make signoff` of a clean clone of a25e7d4 is running | sign-off ir |
+| Static IR drop at SS | 3% per rail | 0.78% on VDD, 0.69% on VSS | 0.78% on VDD, 0.69% on VSS | sign-off ir |
 | Outline, die area | 3:2, at most 70,600 um2 | 216.9 x 325.4 um, 70,557 um2 | the same outline, pins and pin order (frozen check) | check-layout, sign-off frozen |
 | Router violations | none | 0 | 0 | check-layout |
-| ECO cells | moved 0, removed 0, added at most twice the plan (266) | | moved 0, removed 0, added 291, resized 0 | sign-off frozen and goals |
-| ECO nets rerouted | recorded | | 246 start nets and 292 new ones in the project's wire comparison; of the start nets 5 outside the ECO's own, moved by the router's repair; no clock net but the three leaves that gained registers | sign-off frozen, eco1-route |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with release bars, 29 checks passed, record equal, goals with power | pending: `make signoff` of a clean clone of a25e7d4 is running | sign-off, `make signoff` |
-| Kit DRC | clean | 0 markers of the judged rules in the default draw and draws 1 to 4, 312 distinct windows of 726 | pending: `make signoff` of a clean clone of a25e7d4 is running | sign-off drc |
-| Span of 5,088 REs, REs per lane per cycle | at most 9,366 cycles, at least 0.98 | 5,087 cycles, 1.000 | pending: `make signoff` of a clean clone of a25e7d4 is running | sign-off bench, goals |
-| Control outputs after reset | never unknown | 0 unknown in 95,829 and 44,705 samples | pending: `make signoff` of a clean clone of a25e7d4 is running | four-state run, final netlist |
+| ECO cells | moved 0, removed 0, added at most twice the plan (266) | | moved 0, removed 0, added 291, resized 0 (plan 266, goal at most 532) | sign-off frozen and goals |
+| ECO nets rerouted | recorded | | 538 (sign-off); 246 start nets and 292 new ones in the project's wire comparison; of the start nets 5 outside the ECO's own, moved by the router's repair; no clock net but the three leaves that gained registers | sign-off frozen, eco1-route |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with release bars, 29 checks passed, record equal, goals with power | SIGNOFF PASS, 29 checks passed, goals with cells_moved, cells_removed and cells_added (`make signoff` on a clean clone, run signoff-a25e7d4); release run still running when this was written | sign-off, `make signoff` |
+| Kit DRC | clean | 0 markers of the judged rules in the default draw and draws 1 to 4, 312 distinct windows of 726 | 0 markers of the judged rules in the default draw (make signoff); draws 1 to 4 not run for release 1.3 | sign-off drc |
+| Span of 5,088 REs, REs per lane per cycle | at most 9,366 cycles, at least 0.98 | 5,087 cycles, 1.000 | 5,087 cycles, 1.000 | sign-off bench, goals |
+| Control outputs after reset | never unknown | 0 unknown in 95,829 and 44,705 samples | 0 unknown in 95,829 and 44,705 samples (and 72,804 and 172,876 in ahb and patterns) | four-state run, final netlist |
 | Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | 28 cycles | sign-off bench |
 | Coverage | 90% lines and branches | 99.0% and 97.4% | 99.03% and 97.55% (patched RTL and bench) | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the same four survivors) | sign-off mutants |
-| Equivalence, final netlist to RTL | proof | proved (3,594 compare points) | pending: `make signoff` of a clean clone of a25e7d4 is running | `make equiv`, `make eco1-equiv` |
-| Resets, 100 ns in every cycle of each transfer between clocks | block recovers, next slot bit-exact | 474 points, 12 of 12 cases pass | pending: `make signoff` of a clean clone of a25e7d4 is running | reset sweep, final netlist |
-| Scan chains | 16, hclk apart | 34,469 bits shifted, none wrong | 34,837 bits over 3,084 shifts on an earlier ECO layout of this session, chains 0 and 7 eight registers longer; pending: `make signoff` of a clean clone of a25e7d4 is running | scan shift, final netlist |
-| Hand-off views | read back and agree | every view reads back; largest model difference 1.5 ps with the flat timing's held-pin arcs cut | pending: `make signoff` of a clean clone of a25e7d4 is running | views-check |
+| Equivalence, final netlist to RTL | proof | proved (3,594 compare points) | proved against the patched RTL (3,594 compare points; same layout in the working tree) | `make equiv`, `make eco1-equiv` |
+| Resets, 100 ns in every cycle of each transfer between clocks | block recovers, next slot bit-exact | 474 points, 12 of 12 cases pass | 12 of 12 cases pass | reset sweep, final netlist |
+| Scan chains | 16, hclk apart | 34,469 bits shifted, none wrong | 34,837 bits shifted, none wrong (chains 0 and 7 eight registers longer) | scan shift, final netlist |
+| Hand-off views | read back and agree | every view reads back; largest model difference 1.5 ps with the flat timing's held-pin arcs cut | every view reads back and agrees, largest model difference 1.5 ps (same layout in the working tree) | views-check |
 
 ## Status
 
@@ -109,12 +108,12 @@ and routes only its own nets with the others held, so that no clock net
 moves but the three leaves that gained registers. Its netlist is proved
 equal to the patched RTL.
 
-Sign-off of release 1.3 is not yet on record: `make signoff` on a clean
-clone of commit a25e7d4 and the release run on its layout were still
-running when this README was written. On the same layout as the working
-tree builds it, sign-off's electrical, slack, grid and frozen checks pass
-(runs of this session with `--only`), the ECO's netlist is proved equal to
-the patched RTL, and views-check passes.
+`make signoff` on a clean clone of commit a25e7d4 rebuilt release 1.2's
+DEF bit for bit (sha256 8bded753...), built the ECO, and ended in SIGNOFF
+PASS with 29 checks passed (goals cells_moved 0, cells_removed 0,
+cells_added 291 of at most 532, power 63.3 mW). Every own check passed but
+clock-duty and modeswitch-timed, which stay open. The release run on that
+layout was still running when this was written.
 
 Open, in signoff/pending with its figures:
 
@@ -178,9 +177,14 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 | `make pin-tables-check` | the interface specification's pin tables against the pin script and, with PINS_DEF, a DEF |
 | `make ci` | what CI runs, in two lanes: the flow to the final layout on eight threads, then in the same lane `equiv`, the ECO's layout through GDS (`eco1-final`) and its proof (`eco1-equiv`); beside them `make test` with lock, design and bench only, the ECO's function checks (`eco1-function`), the placed layout's checks with `check-constraints` and early sign-off, then `check-layout`, `check-constraints-final` and the final-netlist runs next to `signoff-layout` on placement, macros, grid, routing and slack; then the pin tables against the final DEF |
 
-The test command is `make ci`. The whole sign-off is `make signoff`. It
-ends in error while an own check fails, which clock-duty and
-modeswitch-timed do.
+The test command is `make ci`. The whole sign-off is `make signoff`. From
+an empty build of commit a25e7d4 it reached the ECO's views in about 33 minutes
+and its sign-off run took 41 minutes at `-j 10`, then the own checks. Its
+first invocation stopped at the sign-off step, which refused an output
+folder that a run ended earlier in the same build folder had written into;
+the folder was removed and `make signoff` ran again in the same clone with
+every stage up to date. It ends in error while an own check fails, which
+clock-duty and modeswitch-timed do.
 CI (`.ci/run`, which installs pytest and runs `make ci`) runs the flow on
 eight threads and the checks on the remaining cores. The frozen RTL and
 testbench are locked, so CI runs sign-off's lock, design and bench on
