@@ -72,10 +72,10 @@ working tree builds it (equal DEF digest). The power work is in
 | Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | 28 cycles | sign-off bench |
 | Coverage | 90% lines and branches | 99.0% and 97.4% | 99.03% and 97.55% (patched RTL and bench) | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 (the same four survivors) | sign-off mutants |
-| Equivalence, final netlist to RTL | proof | proved (3,594 compare points) | proved against the patched RTL (3,594 compare points; same layout in the working tree) | `make equiv`, `make eco1-equiv` |
+| Equivalence, final netlist to RTL | proof | proved (3,594 compare points) | proved against the patched RTL (3,594 compare points) | `make equiv`, `make eco1-equiv` |
 | Resets, 100 ns in every cycle of each transfer between clocks | block recovers, next slot bit-exact | 474 points, 12 of 12 cases pass | 12 of 12 cases pass | reset sweep, final netlist |
 | Scan chains | 16, hclk apart | 34,469 bits shifted, none wrong | 34,837 bits shifted, none wrong (chains 0 and 7 eight registers longer) | scan shift, final netlist |
-| Hand-off views | read back and agree | every view reads back; largest model difference 1.5 ps with the flat timing's held-pin arcs cut | every view reads back and agrees, largest model difference 1.5 ps (same layout in the working tree) | views-check |
+| Hand-off views | read back and agree | every view reads back; largest model difference 1.5 ps with the flat timing's held-pin arcs cut | every view reads back and agrees, largest model difference 1.5 ps | views-check |
 
 ## Status
 
@@ -179,7 +179,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst).
 
 The test command is `make ci`. The whole sign-off is `make signoff`. From
 an empty build of commit a25e7d4 it reached the ECO's views in about 33 minutes
-and its sign-off run took 41 minutes at `-j 10`, then the own checks. Its
+and its sign-off run took 41 minutes at `-j 10`, then the own checks (69 minutes together). Its
 first invocation stopped at the sign-off step, which refused an output
 folder that a run ended earlier in the same build folder had written into;
 the folder was removed and `make signoff` ran again in the same clone with
