@@ -71,3 +71,5 @@ eco1-first,f5a3f3d,final,fast,8.2,0.0,12.3,,0,,ECO of release 1.3 first layout (
 eco1-grid,ef43f79,final,,,,,,0,,sign-off grid failed on 1014 supply pins of new cells and fill (fill stage read a DEF without supply rules); fixed; electrical failed on 55 slew pins at SS (0.54 ns)
 eco1-a25e7d4,a25e7d4,final,fast,8.6,0.0,12.3,,0,,ECO layout of release 1.3: 291 cells added (52 branch buffers, 145 gates sized to unit strength), none moved or removed; sign-off electrical and slack pass (--only); eqcheck EQUIVALENT; shortest clk_core phase 469.72 ps SS / 472.44 ps FF
 ci-aff98c2,aff98c2,final,,,,,,0,,CI on a clean clone with empty HOME: exit 0 in 2497 s (42 min) with make signoff of another clone sharing the machine; constraint gates in place of sign-off's three mode audits
+signoff-a25e7d4,a25e7d4,final,fast,14.8,0.0,12.1,,0,,make signoff on a clean clone: release 1.2's DEF rebuilt bit for bit, ECO of release 1.3, SIGNOFF PASS 29 checks (signoff/agusan_slrx_eco1.toml); cells_added 291 moved 0 removed 0; nets_rerouted 538; power 63.33 mW; own checks pass but clock-duty (469.72 / 472.44 ps) and modeswitch-timed
+signoff-a25e7d4,a25e7d4,final,slow,337.8,0.0,12.1,,0,,make signoff; slow and shift setup +337.8 / +375.9 / +396.0 ps SS / TT / FF

@@ -36,7 +36,7 @@ repository as it lands.
 | 1.0 | 1f09855 | [runs/2026-12-24-release.rst](runs/2026-12-24-release.rst) | first release |
 | 1.1 | d594cd7 | [runs/2026-12-24-release-1.1.rst](runs/2026-12-24-release-1.1.rst) | fix of finding V1, clock path of NAND and inverter pairs for the clock phases |
 | 1.2 | cd1392a | [runs/2026-12-24-release-1.2.rst](runs/2026-12-24-release-1.2.rst) | clock gates on the memories and three register groups, all gates in RVT, leakage recovery after routing: workload power 137.8 to 63.3 mW |
-| 1.3 | a25e7d4 | [runs/2026-12-25-eco-1.3.rst](runs/2026-12-25-eco-1.3.rst) | Doppler class override (CFG_DOPPLER CLASS and FORCE) as an ECO on release 1.2's routed layout; views-check passes again |
+| 1.3 | a25e7d4 | [runs/2026-12-25-release-1.3.rst](runs/2026-12-25-release-1.3.rst), [runs/2026-12-25-eco-1.3.rst](runs/2026-12-25-eco-1.3.rst) | Doppler class override (CFG_DOPPLER CLASS and FORCE) as an ECO on release 1.2's routed layout; views-check passes again |
 
 ## Targets and results
 
