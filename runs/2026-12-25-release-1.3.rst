@@ -40,8 +40,11 @@ The ECO's final DEF of the clean clone equals that of the working tree
 The release run, ``signoff run signoff/agusan_slrx_eco1.toml --release -j 6``
 on that layout with its own ``--out``, started beside the own checks:
 
-it had passed 24 checks, none failed, and was still in the three mode
-audits when this record was written; its verdict is not on record here.
+it ended in SIGNOFF PASS with the release bars, 30 checks passed and the
+record equal (antenna, rebuilt, levels and faults not applicable), in
+76 minutes::
+
+    SIGNOFF PASS agusan_slrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 DRC draws with ``--seed`` 1 and 2 were started beside it, each with its
 own ``--out``, and had not ended when this record was written; seeds 3 and

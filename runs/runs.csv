@@ -73,3 +73,4 @@ eco1-a25e7d4,a25e7d4,final,fast,8.6,0.0,12.3,,0,,ECO layout of release 1.3: 291 
 ci-aff98c2,aff98c2,final,,,,,,0,,CI on a clean clone with empty HOME: exit 0 in 2497 s (42 min) with make signoff of another clone sharing the machine; constraint gates in place of sign-off's three mode audits
 signoff-a25e7d4,a25e7d4,final,fast,14.8,0.0,12.1,,0,,make signoff on a clean clone: release 1.2's DEF rebuilt bit for bit, ECO of release 1.3, SIGNOFF PASS 29 checks (signoff/agusan_slrx_eco1.toml); cells_added 291 moved 0 removed 0; nets_rerouted 538; power 63.33 mW; own checks pass but clock-duty (469.72 / 472.44 ps) and modeswitch-timed
 signoff-a25e7d4,a25e7d4,final,slow,337.8,0.0,12.1,,0,,make signoff; slow and shift setup +337.8 / +375.9 / +396.0 ps SS / TT / FF
+release-1.3,a25e7d4,final,fast,14.8,0.0,12.1,,0,,signoff run signoff/agusan_slrx_eco1.toml --release -j 6 on the layout of signoff-a25e7d4; SIGNOFF PASS 30 checks; record equal
