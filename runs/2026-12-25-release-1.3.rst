@@ -42,7 +42,7 @@ on that layout with its own ``--out``, started beside the own checks:
 
 it ended in SIGNOFF PASS with the release bars, 30 checks passed and the
 record equal (antenna, rebuilt, levels and faults not applicable), in
-76 minutes::
+75 minutes::
 
     SIGNOFF PASS agusan_slrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
