@@ -22,7 +22,7 @@ LEAKAGE_DB := $(BUILD)/leakage/5_4_leakage.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
 .PHONY: all synth floorplan place cts clock route eco leakage final check check-layout views early signoff FORCE
-all: views $(BUILD)/final/clock.txt eco1-all
+all: views $(BUILD)/final/clock.txt
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -274,7 +274,7 @@ check-scan-final: $(FINAL_DEF)
 	SIM="$(SIM)" tests/scan/run.sh $(BUILD)/final/$(TOP).v $(BUILD)/place/scan_chains.map $(BUILD)/scan-final
 
 netsim-final: $(FINAL_DEF)
-	tools/netsim.sh $(BUILD)/final/$(TOP).v $(BUILD)/netsim/final stall_grid rate_open
+	tools/netsim.sh $(BUILD)/final/$(TOP).v $(BUILD)/netsim/final stall_grid rate_open ahb patterns
 
 modeswitch-final: $(FINAL_DEF)
 	tools/modeswitch.sh $(BUILD)/final/$(TOP).v $(BUILD)/modeswitch/final
@@ -367,27 +367,24 @@ check-constraints-final: $(FINAL_DEF)
 	$(call check_constraints,final,LAYOUT_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef)
 
 # CI runs in two lanes. The flow has THREADS cores, and after the final layout its lane goes on with
-# the proof of the final netlist and the ECO: its layout through GDS, then its proof. The check lane
-# has the rest (CHECK_CORES) for the function checks of the frozen design and of the ECO, then the
-# placed layout's checks and early sign-off, then the final layout's checks beside sign-off's layout
-# run. The frozen RTL and testbench are locked, so CI takes lock, design and bench of them, and
-# coverage and mutants of the ECO's copy. Sign-off's layout run in CI leaves constrained, exceptions
-# and sdc to make signoff: those three mode audits took 23 minutes each, and the constraint gates
-# of the placed and final layouts find unconstrained ends and constraints that match nothing in
-# seconds. The netsim and modeswitch runs on the synthesized and placed netlists are left out,
-# since final-sims repeats them on the final netlist, which equiv proves equal to the RTL.
+# the proof of the final netlist. The check lane has the rest (CHECK_CORES) for the function checks,
+# then the placed layout's checks and early sign-off, then the final layout's checks beside
+# sign-off's layout run. Sign-off's layout run in CI leaves constrained, exceptions and sdc to make
+# signoff: those three mode audits took 23 minutes each, and the constraint gates of the placed and
+# final layouts find unconstrained ends and constraints that match nothing in seconds. The netsim
+# and modeswitch runs on the synthesized and placed netlists are left out, since final-sims repeats
+# them on the final netlist, which equiv proves equal to the RTL.
 CHECK_CORES = $(shell cores=$$(( $$(nproc) - $(THREADS) )); echo $$(( cores < 2 ? 2 : cores )))
-.PHONY: ci-function ci-placed ci-final ci-eco
+.PHONY: ci-function ci-placed ci-final ci-equiv
 ci:
-	$(MAKE) -j 3 --output-sync=target signoff-layout ci-final ci-eco \
-	    FUNCTION_JOBS=$(CHECK_CORES) SIGNOFF_LAYOUT_JOBS=$(CHECK_CORES) TEST_CHECKS=lock,design,bench \
+	$(MAKE) -j 3 --output-sync=target signoff-layout ci-final ci-equiv \
+	    FUNCTION_JOBS=$(CHECK_CORES) SIGNOFF_LAYOUT_JOBS=$(CHECK_CORES) \
 	    SIGNOFF_LAYOUT_CHECKS=placement,macros,grid,routing,slack
 	$(MAKE) pin-tables-check PINS_DEF=$(FINAL_DEF)
 
 # synthesis runs two jobs of eight threads, so the checks wait for it
 ci-function: $(NETLIST)
 	$(MAKE) test
-	$(MAKE) eco1-function
 
 # early takes sign-off's default of a job for each core it may use, so it gets the lane's cores only
 ci-placed: ci-function $(BUILD)/place/timing.txt
@@ -399,10 +396,8 @@ ci-final: ci-placed final
 	$(MAKE) final-sims
 
 # the flow's lane once the final layout stands
-ci-eco: final
+ci-equiv: final
 	$(MAKE) equiv
-	$(MAKE) eco1-final
-	$(MAKE) eco1-equiv
 
 # The three mode audits behind constrained, exceptions and sdc take one core each for about 23
 # minutes and start once all nine scenes are timed. With fewer than three jobs they queue.
@@ -414,17 +409,12 @@ SIGNOFF_LAYOUT_CHECKS ?= placement,macros,grid,routing,constrained,exceptions,sd
 signoff-layout: $(FINAL_DEF)
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_LAYOUT_CHECKS) -j $(SIGNOFF_LAYOUT_JOBS) --out $(BUILD)/signoff/layout
 
-# The release is the ECO layout: make signoff builds release 1.2's layout, the ECO on it, and runs
-# the ECO's whole sign-off and own checks (eco/eco1.mk).
-.PHONY: signoff-frozen
-signoff: eco1-signoff
-
-# The whole sign-off of release 1.2's final layout, recorded in runs/signoff.csv, then the project's
-# own checks on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF
+# The whole sign-off of the final layout, recorded in runs/signoff.csv, then the project's own
+# checks on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF
 # PASS and every own check passes.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OWN := check-layout check-scan-final netsim-final modeswitch-final resets-final clock-duty modeswitch-timed views-check equiv
-signoff-frozen: views $(BUILD)/final/clock.txt
+signoff: views $(BUILD)/final/clock.txt
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/own.txt
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff/run.log; \
@@ -468,4 +458,3 @@ INTERFACE_DOC ?= doc/interface.rst
 pin-tables-check:
 	python3 doc/pin_tables.py --doc $(INTERFACE_DOC) $(if $(PINS_DEF),--def $(PINS_DEF))
 
-include eco/eco1.mk

@@ -287,15 +287,14 @@ with the tracker's class. The first failures on the netlist were::
 Every earlier beat of these runs matched, and the netlist monitor reported
 no clock or output fault.
 
-The cases live in the ECO's patch with the changed generator and model, so
-they run on the copy that ``make eco1-src`` builds, never on the locked
-cases. Sign-off's function checks of the ECO configuration
-(``make eco1-function``: lock, design, bench, coverage and mutants, run on
-the sources of commit 04e60e7) pass on the patched RTL and bench: 99.03%
-of lines (1,846 of 1,864) and 97.55% of branches (957 of 981), mutants
-28 of 30 and 18 of 20. The survivors are release 1.2's four (numbers 8, 16,
-93 and 102, the last being release 1.2's 101 renumbered). Two mutants fell
-in the new logic, FORCE stuck at 1 and the CFG_DOPPLER write, and both
-were caught. On the ECO's final netlist the runs stall_grid, rate_open,
-ahb and patterns pass with the patched cases (``make eco1-netsim``), and
-the ECO's netlist is proved equal to the patched RTL (``make eco1-equiv``).
+In release 1.3 the cases came with the ECO's patch, which was applied to a
+copy of the sources. From release 2.0 the RTL, model, generator and cases
+hold the override directly. Sign-off's function checks on the sources of
+commit 04e60e7 (lock, design, bench, coverage and mutants) passed with
+99.03% of lines (1,846 of 1,864) and 97.55% of branches (957 of 981),
+mutants 28 of 30 and 18 of 20. The survivors are release 1.2's four
+(numbers 8, 16, 93 and 102, the last being release 1.2's 101 renumbered).
+Two mutants fell in the new logic, FORCE stuck at 1 and the CFG_DOPPLER
+write, and both were caught. The final netlist runs stall_grid, rate_open,
+ahb and patterns (``make netsim-final``), and equivalence proves it equal to
+the RTL (``make equiv``).

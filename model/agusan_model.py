@@ -130,6 +130,8 @@ class Config:
     iir_shift: int = 0
     qam_scale: int = 0
     llr_shift: int = 0
+    class_sel: int = 0
+    class_force: int = 0
     cinit: list = field(default_factory=lambda: [0, 0, 0, 0])
     thresh: list = field(default_factory=lambda: [0] * 7)
 
@@ -176,11 +178,18 @@ class Config:
         return (self.n_rb & 0x7F) | (self.sym_last & 0xF) << 8 | (self.mod & 3) << 12 \
             | (self.delay_class & 7) << 16 | (self.table & 7) << 20
 
+    def doppler_word(self):
+        return (self.iir_shift & 7) | (self.class_sel & 7) << 4 | (self.class_force & 1) << 8
+
+    def weight_class(self, tracked):
+        """Class of a span's weight address, from the tracker's class and the override."""
+        return self.class_sel & 7 if self.class_force else tracked
+
     def registers(self):
         regs = [
             (REG_CFG_FRAME, self.frame_word()),
             (REG_CFG_DMRS, self.dmrs_mask & 0x3FFF),
-            (REG_CFG_DOPPLER, self.iir_shift & 7),
+            (REG_CFG_DOPPLER, self.doppler_word()),
             (REG_CFG_LLR, (self.qam_scale & 0xFFFF) | (self.llr_shift & 0x1F) << 16),
         ]
         regs += [(REG_CINIT0 + 4 * i, self.cinit[i] & MASK31) for i in range(4)]
@@ -397,6 +406,7 @@ class Span:
     cls: int
     h_counters: tuple
     last_data: int
+    tracked: int
 
 
 class Core:
@@ -498,10 +508,11 @@ class Core:
                 pending.append(sym)
         return result
 
-    def _drain(self, cfg, grid, result, slot_number, index, syms, extrap, cls, counters):
+    def _drain(self, cfg, grid, result, slot_number, index, syms, extrap, tracked, counters):
+        cls = cfg.weight_class(tracked)
         addr = weight_address(cfg.table, index, cls)
         words = [self.weights[j][addr] for j in range(4)]
-        span = Span(self.span_count, slot_number, index, syms, extrap, cls, counters, -1)
+        span = Span(self.span_count, slot_number, index, syms, extrap, cls, counters, -1, tracked)
         self.span_count += 1
         result.spans.append(span)
         h0_counter, h1_counter = counters

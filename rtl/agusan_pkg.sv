@@ -9,6 +9,8 @@ package agusan_pkg;
 
   // configuration set, as committed in hclk and copied into clk_core
   typedef struct packed {
+    logic             class_force;
+    logic [2:0]       class_sel;
     logic [6:0]       n_rb;
     logic [3:0]       sym_last;
     logic [1:0]       mod;

@@ -264,7 +264,11 @@ module ahb_slave
         read_value[22:20] = cfg_regs.table_sel;
       end
       A_CFG_DMRS:    read_value[13:0] = cfg_regs.dmrs_mask;
-      A_CFG_DOPPLER: read_value[2:0] = cfg_regs.iir_shift;
+      A_CFG_DOPPLER: begin
+        read_value[2:0] = cfg_regs.iir_shift;
+        read_value[6:4] = cfg_regs.class_sel;
+        read_value[8]   = cfg_regs.class_force;
+      end
       A_CFG_LLR: begin
         read_value[15:0]  = cfg_regs.qam_scale;
         read_value[20:16] = cfg_regs.llr_shift;
@@ -324,7 +328,11 @@ module ahb_slave
             cfg_regs.table_sel   <= ahb_hwdata[22:20];
           end
           A_CFG_DMRS:    cfg_regs.dmrs_mask <= ahb_hwdata[13:0];
-          A_CFG_DOPPLER: cfg_regs.iir_shift <= ahb_hwdata[2:0];
+          A_CFG_DOPPLER: begin
+            cfg_regs.iir_shift   <= ahb_hwdata[2:0];
+            cfg_regs.class_sel   <= ahb_hwdata[6:4];
+            cfg_regs.class_force <= ahb_hwdata[8];
+          end
           A_CFG_LLR: begin
             cfg_regs.qam_scale <= ahb_hwdata[15:0];
             cfg_regs.llr_shift <= ahb_hwdata[20:16];

@@ -49,6 +49,8 @@ module doppler
   logic [4:0]       llr_shift;
   logic [2:0]       iir_shift;
   logic [6:0][15:0] thresh;
+  logic             class_force;
+  logic [2:0]       class_sel;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -66,6 +68,8 @@ module doppler
       llr_shift <= cfg.llr_shift;
       iir_shift <= cfg.iir_shift;
       thresh <= cfg.thresh;
+      class_force <= cfg.class_force;
+      class_sel <= cfg.class_sel;
     end
   end
 
@@ -106,6 +110,8 @@ module doppler
     .correlated  (correlated),
     .class_valid (class_valid),
     .speed_class (speed_class),
+    .class_force (class_force),
+    .class_sel   (class_sel),
     .span_index  (span_index),
     .span_slot   (span_slot),
     .span_syms   (span_syms),

@@ -6,6 +6,8 @@ module doppler_fetch
   input  logic             correlated,
   input  logic             class_valid,
   input  logic [2:0]       speed_class,
+  input  logic             class_force,
+  input  logic [2:0]       class_sel,
   input  logic [1:0]       span_index,
   input  logic [1:0]       span_slot,
   input  logic [2:0]       span_syms,
@@ -108,6 +110,11 @@ module doppler_fetch
   // of the DMRS symbol four before it has been read out. By then that span's weights are written
   // and the lane has passed the span before it, so that set is free. At most four spans close
   // after it, up to and including those of the entering symbol, and the first of them can fetch.
+  // class override from CFG_DOPPLER, taken with the span's context
+  logic [2:0] class_used;
+
+  assign class_used = class_force ? class_sel : speed_class;
+
   fetch_t       incoming;
   logic         incoming_valid;
   fetch_t       second;
@@ -123,7 +130,7 @@ module doppler_fetch
 
   always_comb begin
     if (class_valid) begin
-      incoming = '{set: close_set, addr: {table_sel, span_index, speed_class}, mod: mod,
+      incoming = '{set: close_set, addr: {table_sel, span_index, class_used}, mod: mod,
                    qam_scale: qam_scale, llr_shift: llr_shift};
       incoming_valid = 1'b1;
     end else begin
@@ -141,7 +148,7 @@ module doppler_fetch
 
   always_ff @(posedge clk) begin
     if (class_valid)
-      second <= '{set: ~close_set, addr: {table_sel, span_index + 2'd1, speed_class}, mod: mod,
+      second <= '{set: ~close_set, addr: {table_sel, span_index + 2'd1, class_used}, mod: mod,
                   qam_scale: qam_scale, llr_shift: llr_shift};
   end
 

@@ -356,6 +356,8 @@ class Run:
         saturated = float(np.mean(np.abs(llrs) == 31))
         zero = float(np.mean(llrs == 0))
         classes = [s.cls for s in result.spans]
+        if cfg.class_force:
+            classes = "%s (FORCE, tracker %s)" % (classes, [s.tracked for s in result.spans])
         self.notes.append("slot %d: %s N_RB %d DMRS %s SYM_LAST %d LLR_SHIFT %d classes %s BER %.4f "
                           "saturated %.2f zero %.3f" % (len(self.slot_ends) - 1, m.MOD_NAME[cfg.mod], cfg.n_rb,
                                                         cfg.dmrs_symbols(), cfg.sym_last, cfg.llr_shift,
@@ -471,6 +473,13 @@ def uniform_gaps(rate, longest):
     return lambda rng: rng.integers(1, longest + 1) if rng.random() < rate else 0
 
 
+def force_class(run, cfg, wanted, **slot):
+    """Set FORCE and the first class of wanted that the tracker picks for no span of the next slot."""
+    tracked = [s.tracked for s in run.preview(cfg, **slot).spans]
+    cfg.class_sel = next(c for c in wanted if c not in tracked)
+    cfg.class_force = 1
+
+
 # runs
 
 def run_workload():
@@ -556,9 +565,34 @@ def run_stall_llr():
     run.op(OP_READY, 0, READY_LOW)
     run.op(OP_WAIT_CYCLES, 0, 1500)
     run.op(OP_READY, 0, READY_HIGH)
+    class_behind_stall(run)
     run.notes.append("H store reuse: %s" % run.core.hazards)
     end(run)
     return run
+
+
+def class_behind_stall(run):
+    """A slot forced to one class, then a new CLASS committed for the next slot while the decoder is
+    held off from the middle of the first span of the forced slot. The forced slot's extrapolation
+    fetch then waits for the set of that span while the next slot's first span closes."""
+    before = run.config(20, [1, 3, 5], 7, 1, 20, delay_class=1, table=4, iir_shift=1)
+    forced = copy.deepcopy(before)
+    forced.cinit = [int(run.rng.integers(0, 1 << 31)) for _ in range(4)]
+    following = copy.deepcopy(before)
+    following.cinit = [int(run.rng.integers(0, 1 << 31)) for _ in range(4)]
+    run.op(OP_WAIT_GRID, 0, run.slot_ends[-1])
+    run.tables([before])
+    run.slot(before, innovation=0.05, untimed=True)
+    force_class(run, forced, [1, 6, 2], innovation=0.1)
+    start = len(run.beats)
+    result = run.slot(forced, innovation=0.1, untimed=True)
+    force_class(run, following, [t for t in (4, 7, 3) if t != forced.class_sel], innovation=0.05)
+    run.slot(following, innovation=0.05, untimed=True, release=False)
+    run.op(OP_WAIT_BEATS, 0, start + result.beat_symbols[0][1] // 2)
+    run.op(OP_READY, 0, READY_LOW)
+    run.op(OP_GRID_UNTIL, 0, len(run.grid))
+    run.op(OP_WAIT_STALL, 0, 300, run.slot_ends[-1])
+    run.op(OP_READY, 0, READY_HIGH)
 
 
 def run_stall_grid():
@@ -664,8 +698,34 @@ def run_patterns():
     run.slot(e, innovation=0.02, delay_spread=0.002)
     run.slot(f, innovation=0.1, delay_spread=0.02)
     span_meets_drain_end(run)
+    class_override(run)
     end(run)
     return run
+
+
+def class_override(run):
+    """A slot with FORCE on a class that the tracker picks for none of its spans, extrapolation span
+    included; then a new forced CLASS on a slot that ends on its last DMRS symbol, so that the next
+    slot's set is taken before that span's class is decided; then FORCE cleared with CLASS kept."""
+    forced = run.config(12, [1, 5, 9], 12, 1, 18, delay_class=0, table=7, iir_shift=2)
+    run.tables([forced])
+    # the paused slots run on the set in force, so the commit waits until the last one is in
+    run.op(OP_WAIT_GRID, 0, run.slot_ends[-1])
+    force_class(run, forced, [5, 2, 6], innovation=0.1)
+    result = run.slot(forced, innovation=0.1)
+    assert all(s.cls == forced.class_sel != s.tracked for s in result.spans), result.spans
+    short = copy.deepcopy(forced)
+    short.sym_last = 9
+    short.cinit = [int(run.rng.integers(0, 1 << 31)) for _ in range(4)]
+    force_class(run, short, [2, 6, 3], innovation=0.1)
+    result = run.slot(short, innovation=0.1)
+    assert all(s.cls == short.class_sel != s.tracked for s in result.spans), result.spans
+    free = copy.deepcopy(short)
+    free.sym_last = 12
+    free.class_force = 0
+    free.cinit = [int(run.rng.integers(0, 1 << 31)) for _ in range(4)]
+    result = run.slot(free, innovation=0.05)
+    assert all(s.cls == s.tracked != free.class_sel for s in result.spans), result.spans
 
 
 def span_meets_drain_end(run):
@@ -785,7 +845,7 @@ def run_ahb():
     run.read(m.REG_ID, 0, 0, resp=RESP_ERROR, size=1)
 
     # register fields
-    fields = [(m.REG_CFG_FRAME, 0x00773F7F), (m.REG_CFG_DMRS, 0x3FFF), (m.REG_CFG_DOPPLER, 0x7),
+    fields = [(m.REG_CFG_FRAME, 0x00773F7F), (m.REG_CFG_DMRS, 0x3FFF), (m.REG_CFG_DOPPLER, 0x177),
               (m.REG_CFG_LLR, 0x1FFFFF), (m.REG_CINIT0, 0x7FFFFFFF), (m.REG_CINIT0 + 12, 0x7FFFFFFF),
               (m.REG_THRESH0, 0xFFFF), (m.REG_THRESH0 + 24, 0xFFFF), (m.REG_IRQ_EN, 0x96),
               (m.REG_WGT_ADDR, 0x3FF), (m.REG_WGT_LO, 0xFFFFFFFF), (m.REG_WGT_HI, None),
@@ -798,6 +858,12 @@ def run_ahb():
         run.write(addr, 0)
         run.read(addr, 0)
     run.read(m.REG_IRQ_EN, 0)
+
+    # IIR_SHIFT, CLASS and FORCE apart, every other bit written as one
+    for value in (0xFFFFFEA4, 0xFFFFFFDB):
+        run.write(m.REG_CFG_DOPPLER, value)
+        run.read(m.REG_CFG_DOPPLER, value & 0x177)
+    run.write(m.REG_CFG_DOPPLER, 0)
 
     # increments wrap inside their fields
     junk = [0x1111, 0x2222, 0x3333, 0x4444, 0x5555, 0x6666, 0x7777, 0x0888]
@@ -847,24 +913,30 @@ def run_ahb():
     run.tables([b])
     run.load_taps(5)
     run.read(m.REG_STATUS, 0, m.ST_CFG_PENDING)
+    force_class(run, b, [3, 1, 2], innovation=0.1, delay_spread=0.03)
     run.slot(b, innovation=0.1, delay_spread=0.03)
 
-    # two c_init values and a commit while slot b runs; the set is frozen until the next slot takes it
+    # two c_init values, a new CLASS and a commit while slot b runs; the set is frozen until the next
+    # slot takes it, and b's spans keep their own CLASS
     run.op(OP_WAIT_GRID, 0, run.slot_ends[-1] - len(run.grid_slot) // 2)
     fresh = copy.deepcopy(b)
     fresh.cinit[1] = int(run.rng.integers(0, 1 << 31))
     fresh.cinit[2] = int(run.rng.integers(0, 1 << 31))
+    force_class(run, fresh, [6, 1, 4], innovation=0.1, delay_spread=0.03)
     run.write(m.REG_CINIT0 + 4, fresh.cinit[1])
     run.write(m.REG_CINIT0 + 8, fresh.cinit[2])
+    run.write(m.REG_CFG_DOPPLER, fresh.doppler_word())
     run.write(m.REG_COMMIT, 1)
     run.write(m.REG_CINIT0 + 12, fresh.cinit[3] ^ 0x5A5A5A5, resp=RESP_ERROR)
     run.write(m.REG_CFG_LLR, 0, resp=RESP_ERROR)
     run.write(m.REG_CFG_FRAME, 0, resp=RESP_ERROR)
+    run.write(m.REG_CFG_DOPPLER, b.doppler_word(), resp=RESP_ERROR)
     run.write(m.REG_COMMIT, 1, resp=RESP_ERROR)
     run.read(m.REG_STATUS, m.ST_CFG_PENDING, m.ST_CFG_PENDING | m.ST_CFG_ERR)
     run.read(m.REG_CINIT0 + 4, fresh.cinit[1])
     run.read(m.REG_CINIT0 + 12, fresh.cinit[3])
     run.read(m.REG_CFG_LLR, (fresh.qam_scale & 0xFFFF) | (fresh.llr_shift & 0x1F) << 16)
+    run.read(m.REG_CFG_DOPPLER, fresh.doppler_word())
     run.committed = copy.deepcopy(fresh)
     run.slot(fresh, innovation=0.1, delay_spread=0.03, commit=False)
     run.poll(m.REG_STATUS, m.ST_CFG_TAKEN, m.ST_CFG_TAKEN | m.ST_CFG_PENDING)

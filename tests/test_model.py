@@ -229,6 +229,49 @@ def test_doppler_classes_follow_the_channel():
     assert mean_class(0.3) > 2.0
 
 
+# class override
+
+def test_doppler_word():
+    cfg = m.Config(iir_shift=5, class_sel=2, class_force=1)
+    assert cfg.doppler_word() == 0x125
+    assert (m.REG_CFG_DOPPLER, 0x125) in cfg.registers()
+    assert m.Config(iir_shift=7).doppler_word() == 7
+
+
+def override_slots(first, seed=9):
+    """Two slots on one core, the first with the override settings in first, the second without."""
+    rng = np.random.default_rng(seed)
+    cfg = m.Config(n_rb=10, sym_last=13, mod=1, delay_class=1, table=0, dmrs_mask=THREE_DMRS, iir_shift=1,
+                   qam_scale=st.qam_scale(1), cinit=[int(rng.integers(0, 1 << 31)) for _ in range(4)],
+                   thresh=st.thresholds())
+    core = m.Core()
+    for addr, taps in st.smoother_taps(1).items():
+        core.store_taps(addr, taps)
+    for (mem, addr), word in st.weight_table(cfg, st.noise_term(st.DATA_POWER / 10 ** 2.5)).items():
+        core.store_weight(mem, addr, word)
+    grids = [st.build_slot(cfg, rng, 25, innovation, delay_spread=0.004)[0] for innovation in (0.2, 0.1)]
+    overridden = m.Config(**{**cfg.__dict__, **first})
+    return core.slot(overridden, grids[0]), core.slot(cfg, grids[1])
+
+
+def test_class_override():
+    plain, plain_next = override_slots({})
+    tracked = [s.cls for s in plain.spans]
+    assert plain.spans[-1].extrap
+    forced_class = next(c for c in range(8) if c not in tracked)
+    forced, forced_next = override_slots(dict(class_sel=forced_class, class_force=1))
+    # every span takes CLASS, the extrapolation span too, and the tracker runs as without it
+    assert [s.cls for s in forced.spans] == [forced_class] * len(tracked)
+    assert [s.tracked for s in forced.spans] == tracked
+    assert forced.doppler == plain.doppler
+    assert forced.llrs != plain.llrs
+    # a later slot without FORCE is decoded as if FORCE had never been set
+    assert [b.data() for b in forced_next.beats] == [b.data() for b in plain_next.beats]
+    # CLASS alone changes nothing
+    idle, _ = override_slots(dict(class_sel=forced_class))
+    assert [b.data() for b in idle.beats] == [b.data() for b in plain.beats]
+
+
 def test_stall_hazard_is_reported():
     core = m.Core()
     for addr, taps in st.smoother_taps(0).items():
