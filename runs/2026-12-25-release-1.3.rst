@@ -46,6 +46,26 @@ record equal (antenna, rebuilt, levels and faults not applicable), in
 
     SIGNOFF PASS agusan_slrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-DRC draws with ``--seed`` 1 and 2 were started beside it, each with its
-own ``--out``, and had not ended when this record was written; seeds 3 and
-4 were not run. Release 1.3's default draw passed in ``make signoff``.
+Release 1.3's default draw passed in ``make signoff``. The draws with
+``--seed`` 1 and 2 started beside the release run were ended with the
+session, so all four were run again later on the same clone of a25e7d4 and
+its layout (``signoff run signoff/agusan_slrx_eco1.toml --only drc --seed N
+-j 2``, each with its own ``--out``, four side by side, 47 to 50 minutes
+each). All four passed with no marker of a judged rule::
+
+    PASS  drc          3 of 3 items passed, 2823 s      (seed 1)
+    PASS  drc          3 of 3 items passed, 2791 s      (seed 2)
+    PASS  drc          3 of 3 items passed, 2932 s      (seed 3)
+    PASS  drc          3 of 3 items passed, 2981 s      (seed 4)
+
+The unjudged markers, in the 15 or 16 rules that stock blocks break too,
+were 78,866, 78,027, 80,523 and 80,128. With the default draw of
+``signoff-a25e7d4`` the five draws checked 312 distinct windows of the
+die's 726 (runs/drc_windows.py: 146, then 68, 55, 25 and 18 new windows),
+the same windows as release 1.2's draws.
+
+Release 1.3's sign-off passed ``signoff lock`` when it was run. A clean
+clone of a25e7d4 no longer passes it, because the
+specification's lock now holds the RTL and cases with the class override,
+which release 2.0 carries in its sources and release 1.3 only in its patch.
+The layout, its records and these draws do not depend on the lock.

@@ -74,3 +74,4 @@ ci-aff98c2,aff98c2,final,,,,,,0,,CI on a clean clone with empty HOME: exit 0 in 
 signoff-a25e7d4,a25e7d4,final,fast,14.8,0.0,12.1,,0,,make signoff on a clean clone: release 1.2's DEF rebuilt bit for bit, ECO of release 1.3, SIGNOFF PASS 29 checks (signoff/agusan_slrx_eco1.toml); cells_added 291 moved 0 removed 0; nets_rerouted 538; power 63.33 mW; own checks pass but clock-duty (469.72 / 472.44 ps) and modeswitch-timed
 signoff-a25e7d4,a25e7d4,final,slow,337.8,0.0,12.1,,0,,make signoff; slow and shift setup +337.8 / +375.9 / +396.0 ps SS / TT / FF
 release-1.3,a25e7d4,final,fast,14.8,0.0,12.1,,0,,signoff run signoff/agusan_slrx_eco1.toml --release -j 6 on the layout of signoff-a25e7d4; SIGNOFF PASS 30 checks; record equal
+drc-1.3-seeds,a25e7d4,final,,,,,,0,,signoff run signoff/agusan_slrx_eco1.toml --only drc --seed 1..4 on release 1.3's layout (clone of a25e7d4): all pass; 312 distinct windows of 726 with the default draw

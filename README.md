@@ -66,7 +66,7 @@ working tree builds it (equal DEF digest). The power work is in
 | ECO cells | moved 0, removed 0, added at most twice the plan (266) | | moved 0, removed 0, added 291, resized 0 (plan 266, goal at most 532) | sign-off frozen and goals |
 | ECO nets rerouted | recorded | | 538 (sign-off); 246 start nets and 292 new ones in the project's wire comparison; of the start nets 5 outside the ECO's own, moved by the router's repair; no clock net but the three leaves that gained registers | sign-off frozen, eco1-route |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with release bars, 29 checks passed, record equal, goals with power | SIGNOFF PASS, 29 checks passed, goals with cells_moved, cells_removed and cells_added (`make signoff` on a clean clone, run signoff-a25e7d4); release run SIGNOFF PASS with the release bars, 30 checks passed, record equal | sign-off, `make signoff` |
-| Kit DRC | clean | 0 markers of the judged rules in the default draw and draws 1 to 4, 312 distinct windows of 726 | 0 markers of the judged rules in the default draw (make signoff); draws 1 to 4 not run for release 1.3 | sign-off drc |
+| Kit DRC | clean | 0 markers of the judged rules in the default draw and draws 1 to 4, 312 distinct windows of 726 | 0 markers of the judged rules in the default draw and draws 1 to 4, 312 distinct windows of 726 | sign-off drc |
 | Span of 5,088 REs, REs per lane per cycle | at most 9,366 cycles, at least 0.98 | 5,087 cycles, 1.000 | 5,087 cycles, 1.000 | sign-off bench, goals |
 | Control outputs after reset | never unknown | 0 unknown in 95,829 and 44,705 samples | 0 unknown in 95,829 and 44,705 samples (and 72,804 and 172,876 in ahb and patterns) | four-state run, final netlist |
 | Latency, last DMRS RE to first LLR beat | at most 34 cycles | 28 cycles | 28 cycles | sign-off bench |
@@ -114,8 +114,10 @@ PASS with 29 checks passed (goals cells_moved 0, cells_removed 0,
 cells_added 291 of at most 532, power 63.3 mW). Every own check passed but
 clock-duty and modeswitch-timed, which stay open. The release run on that
 layout (`--release`, own `--out`) ended in SIGNOFF PASS with 30 checks
-passed and the record equal. DRC draws with `--seed` 1 and 2 had not ended
-when this was written, and seeds 3 and 4 were not run.
+passed and the record equal. The DRC draws with `--seed` 1 to 4 on that
+layout passed with no judged marker (312 distinct windows of 726 with the
+default draw). A clean clone of a25e7d4 no longer passes `signoff lock`,
+since the lock now holds the RTL with the override.
 
 Open, in signoff/pending with its figures:
 
