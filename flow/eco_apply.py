@@ -205,5 +205,6 @@ for name in sorted(changed):
         odb.dbWire_destroy(net.getWire())
 open(nets_path, "w").write("".join(f"{name}\n" for name in sorted(changed)))
 odb.write_def(block, out_def)
-print(f"eco apply: {len(plan['cells'])} cells placed, {sum(moves) / len(moves) / 1000:.1f} um from their pins "
-      f"on average, largest {max(moves) / 1000:.1f} um; {removed} fill cells removed; {len(changed)} nets to route")
+average = sum(moves) / len(moves) / 1000 if moves else 0.0
+print(f"eco apply: {len(plan['cells'])} cells placed, {average:.1f} um from their pins on average, largest "
+      f"{max(moves, default=0) / 1000:.1f} um; {removed} fill cells removed; {len(changed)} nets to route")

@@ -1,7 +1,7 @@
 source flow/read.tcl
 set build $::env(STAGE_DIR)
 
-# the routed ECO layout, filled in the gaps that the new cells left, in every threshold voltage
+# the routed ECO layout, filled wherever new cells left gaps, in every threshold voltage
 read_def $::env(ROUTED_DEF)
 filler_placement [concat {*}[lmap vt {R L SL} { lmap master $fill_masters { string cat $master _ASAP7_75t_ $vt } }]]
 

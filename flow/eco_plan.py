@@ -1,32 +1,39 @@
 """Netlist edit of the ECO, planned from the patched synthesis against the start layout.
 
-python3 flow/eco_plan.py START.json PATCHED.json PLAN.json CHAINS.map CHAINS_OUT.map [LEAVES.tsv]
+python3 flow/eco_plan.py [--prefix NAME] START.json PATCHED.json PLAN.json CHAINS.map CHAINS_OUT.map [LEAVES.tsv]
 python3 flow/eco_plan.py --leaves START.json LEAVES.txt
 
 Objects are found by name and by function: registers and ports by name, every other net by its
 simulated signature (flow/eco_logic.py). New registers get the patched synthesis's names and the
-fan-in of their D pins, built from start nets of the same function wherever one exists. The
-tracker's speed class is replaced at its register output by the class select, and each changed
-bus read bit gets one gate on its D pin. Without a leaf table the plan lists the clock leaves that
-may take each new register; with one it chooses them.
+fan-in of their D pins, built from start nets of the same function wherever one exists, and each
+start register whose next state changed gets the copied fan-in on its D pin. New cells and nets
+are named after the prefix (eco by default). Without a leaf table the plan lists the clock leaves
+that may take each new register; with one it chooses them.
 """
+import argparse
 import json
-import math
 import re
 import sys
 
 import eco_logic as logic
 
+parser = argparse.ArgumentParser()
+parser.add_argument("--leaves", nargs=2, metavar=("START", "LEAVES"))
+parser.add_argument("--prefix", default="eco")
+parser.add_argument("paths", nargs="*")
+arguments = parser.parse_args()
 library = logic.read_cells()
-if sys.argv[1] == "--leaves":
+if arguments.leaves:
     # every net on a register's or macro's clock pin, for the leaf timing
-    start = logic.Netlist(sys.argv[2], library)
+    start = logic.Netlist(arguments.leaves[0], library)
     nets = {cell["pins"][pin] for cell in start.cells.values() for pin in ("CLK", "clk") if pin in cell["pins"]
             and start.library.get(cell["master"], {"kind": "macro"})["kind"] in ("ff", "gate", "macro")}
-    open(sys.argv[3], "w").write("".join(f"{net}\n" for net in sorted(nets)))
+    open(arguments.leaves[1], "w").write("".join(f"{net}\n" for net in sorted(nets)))
     sys.exit(0)
-start_path, patched_path, plan_path, chains_path, chains_out = sys.argv[1:6]
-leaves_path = sys.argv[6] if len(sys.argv) > 6 else None
+if len(arguments.paths) not in (5, 6):
+    parser.error("START.json PATCHED.json PLAN.json CHAINS.map CHAINS_OUT.map [LEAVES.tsv] expected")
+start_path, patched_path, plan_path, chains_path, chains_out = arguments.paths[:5]
+leaves_path = arguments.paths[5] if len(arguments.paths) > 5 else None
 start = logic.Netlist(start_path, library)
 patched = logic.Netlist(patched_path, library)
 start.evaluate()
@@ -105,9 +112,9 @@ memo = {}
 counter = [0]
 
 
-def fresh(prefix):
+def fresh(kind):
     counter[0] += 1
-    return f"eco1_{prefix}{counter[0]}"
+    return f"{arguments.prefix}_{kind}{counter[0]}"
 
 
 def add_cell(master, pins, name=None, anchor=None):
@@ -123,8 +130,8 @@ def add_cell(master, pins, name=None, anchor=None):
     return name
 
 
-def new_net(prefix="n"):
-    net = fresh(prefix)
+def new_net(kind="n"):
+    net = fresh(kind)
     new_nets.append(net)
     return net
 
@@ -191,8 +198,7 @@ for key in new_registers:
     name, qn = register_cells[key]
     cell = patched.cells[name]
     group = re.sub(r"\[\d+\]$", "", key)
-    same = sorted((k for k in start_registers if re.sub(r"\[\d+\]$", "", k) == group), key=logic.natural_key
-                  if hasattr(logic, "natural_key") else None)
+    same = sorted(k for k in start_registers if re.sub(r"\[\d+\]$", "", k) == group)
     if not same:
         same = sorted(k for k in start_registers if k.rsplit("/", 1)[0] == key.rsplit("/", 1)[0])
     sibling = start_registers[same[-1]]
@@ -201,35 +207,6 @@ for key in new_registers:
     data = start_net_for(cell["pins"]["D"], near)
     add_cell(f"SDFHx1_ASAP7_75t_{vt_of(cell['master'])}", {"D": data, "QN": qn}, name=name, anchor=sibling)
 print(f"eco plan: {len(new_registers)} new registers")
-
-# the tracker's class replaced by the class select at its register outputs
-force = start.source("reg:u_doppler/class_force")
-for bit in range(3):
-    speed_register = start_registers[f"u_doppler/u_corr/speed_class[{bit}]"]
-    speed_qn = start.cells[speed_register]["pins"]["QN"]
-    select = start.source(f"reg:u_doppler/class_sel[{bit}]")
-    speed = start.source(f"reg:u_doppler/u_corr/speed_class[{bit}]")
-    wanted = ~((force & select) | (~force & speed)) & MASK
-    candidates = [net for net, word in patched.words.items() if word == wanted]
-    near = location(speed_register)
-    if candidates:
-        select_net = start_net_for(sorted(candidates)[0], near)
-    else:
-        # synthesis merged the select into the fetch logic, so it is built here: an AO22 of the
-        # register outputs, which are all complements
-        force_qn = start_net_for(patched.cells[patched_registers["u_doppler/class_force"]]["pins"]["QN"], near)
-        select_qn = start_net_for(patched.cells[patched_registers[f"u_doppler/class_sel[{bit}]"]]["pins"]["QN"], near)
-        if "force" not in memo:
-            memo["force"] = new_net()
-            add_cell("INVx1_ASAP7_75t_R", {"A": force_qn, "Y": memo["force"]})
-        select_net = new_net()
-        add_cell("AO22x1_ASAP7_75t_R", {"A1": memo["force"], "A2": select_qn, "B1": force_qn, "B2": speed_qn,
-                                        "Y": select_net})
-    for load, pin in list(start.loads.get(speed_qn, [])):
-        if load in new_cells or pin == "SI":
-            continue
-        rewires.append([load, pin, speed_qn, select_net])
-print(f"eco plan: class select on {len(rewires)} loads of the speed class registers")
 
 
 def apply_rewires():
@@ -249,49 +226,20 @@ def refresh():
 
 refresh()
 
-def copy_cost(patched_net):
-    """Cells that a patched net's copy needs, and whether it reads a new register."""
-    cells = set()
-    reads_new = False
-    stack = [patched_net]
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if net in new_register_nets:
-            reads_new = True
-            continue
-        if net in memo:
-            continue
-        word = patched.word(net)
-        found = patched.driver.get(net)
-        if word in start_words or found is None or patched.kind(found[0]) != "comb":
-            continue
-        cells.add(found[0])
-        stack.extend(n for p, n in patched.cells[found[0]]["pins"].items() if p != found[1])
-    return len(cells), reads_new
-
-
-# registers whose next state still differs get one gate on their D pin
+# registers whose next state still differs take the patched fan-in on their D pin
 changed = [key for key in sorted(start_registers)
            if start.next_state(start_registers[key]) != patched.next_state(patched_registers[key])]
 print(f"eco plan: {len(changed)} registers still differ: {changed}")
-patched_by_word = {}
-for net, word in patched.words.items():
-    patched_by_word.setdefault(word, net)
 for key in changed:
     name = start_registers[key]
     old_net = start.cells[name]["pins"]["D"]
-    old = start.word(old_net)
-    new = patched.next_state(patched_registers[key])
     # The D pin takes a copy of the patched fan-in, built from start nets of the same function.
     # The start cells that drove it stay, since no start cell may be removed.
     output = start_net_for(patched.cells[patched_registers[key]]["pins"]["D"], location(name))
-    old_driver, old_pin = start.driver[old_net]
+    old_driver, old_pin = start.driver.get(old_net, (None, None))
     new_driver, new_pin = start.driver[output]
-    if (new_driver in new_cells and start.cells[old_driver]["master"] == new_cells[new_driver]["master"]
+    if (new_driver in new_cells and old_driver in start.cells
+            and start.cells[old_driver]["master"] == new_cells[new_driver]["master"]
             and start.loads.get(old_net) == [(name, "D")] and start.loads.get(output, []) == []):
         # the start cell that drove the pin takes the new inputs in place of a new cell
         for pin, net in new_cells[new_driver]["pins"].items():
@@ -317,9 +265,9 @@ if wrong or ports:
     sys.exit(f"eco plan: the edit still differs at {wrong[:5]} {ports[:5]}")
 print("eco plan: every register and output of the edited start computes the patched function")
 
-# A start net that feeds several new cells gets a buffer beside them, so that its own driver sees
-# one more load and the new branch its own driver: three start nets of the read decode had reached
-# 0.54 ns of slew against 0.32 with 20 to 30 new loads each.
+# A start net that feeds several new cells gets a buffer beside them, so that its driver sees one
+# more load and the new branch a driver of its own. Start nets with 20 to 30 new loads had reached
+# 0.54 ns of slew against 0.32.
 BRANCH_LOADS = 2
 start_nets = set(start.driver) - set(new_nets) - set(new_register_nets.values())
 branches = {}
