@@ -58,7 +58,7 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 
 # floorplan, macros, pins, power grid and scan flops
 FLOORPLAN_INPUTS := $(NETLIST) $(SDC) flow/settings.tcl flow/design.py flow/floorplan.py flow/pins.py \
-                    flow/read.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+                    flow/read.tcl flow/floorplan.tcl flow/north_pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 $(BUILD)/floorplan/inputs.sha: FORCE $(NETLIST)
 	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR))
 
@@ -71,7 +71,7 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha
 	grep -E "^(floorplan|scan swap):" $(@D)/floorplan.log
 
 # global and detailed placement, then timing in each mode, two at a time
-PLACE_INPUTS := $(BUILD)/floorplan/floorplan.def $(SDC) flow/settings.tcl flow/read.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS := $(BUILD)/floorplan/floorplan.def $(SDC) flow/settings.tcl flow/read.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
                 flow/report.tcl
 $(BUILD)/place/inputs.sha: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$(PLACE_INPUTS),$(PNR))
@@ -172,6 +172,24 @@ check-layout: $(BUILD)/final/clock.txt
 	$(ODB_PYTHON) flow/check_floorplan.py $(FINAL_DEF) $(BUILD)/floorplan/plan.json signoff/pending $(BUILD)/final/clock.txt \
 	    $(BUILD)/final/drc.rpt
 	python3 flow/check_slack.py final signoff/pending $(BUILD)/final/timing.txt
+	python3 flow/pin_freeze.py $(FINAL_DEF) final | tail -n +2 | diff -q - <(tail -n +2 flow/north_pins.tcl) \
+	    || { echo "check-layout: north pins differ from the released places"; exit 1; }
+	@echo "check-layout: north pins at the released places"
+
+# the spare groups on the final layout: count, cell mix, spacing, reach, ties, dont_touch, clock
+# leaf, scan chain and pin access
+.PHONY: check-spares check-spares-bad
+check-spares: $(FINAL_DEF)
+	LAYOUT_DB=$(BUILD)/final/6_final.odb SPARES_DUMP=$(BUILD)/final/spares_dump.txt \
+	    $(subst -threads $(THREADS),-threads 1,$(PNR)) flow/spares_dump.tcl > $(BUILD)/final/spares_dump.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/spares_dump.log; exit 1; }
+	python3 flow/check_spares.py --def $(FINAL_DEF) --spares $(BUILD)/place/spares.txt \
+	    --scan-map $(BUILD)/place/scan_chains.map --scan-order $(BUILD)/place/scan_chains.order \
+	    --dump $(BUILD)/final/spares_dump.txt --settings flow/settings.tcl
+
+# the spare check on six broken copies of the final layout, each of which must fail
+check-spares-bad: check-spares
+	BUILD=$(BUILD) tests/spares/bad_inputs.sh $(BUILD)/spares-bad
 
 # hand-off views: GDS, LEF, Liberty of each mode and corner, netlist, SPEF and SDC
 VIEW_SCENES := fast/SS fast/FF slow/SS slow/FF shift/SS shift/FF
@@ -185,6 +203,7 @@ views: $(BUILD)/final/$(TOP).gds
 	        || { tail -20 $(BUILD)/views/$${scene%/*}_$${scene#*/}.log; exit 1; }; \
 	done
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).def $(BUILD)/views/
+	python3 flow/spare_map.py $(FINAL_DEF) $(BUILD)/place/spares.txt $(BUILD)/views/$(TOP)_spares.csv
 	ls $(BUILD)/views
 
 # The hand-off views read back: abstract against layout, netlist counts, GDS, each mode's constraints,
@@ -392,7 +411,7 @@ ci-placed: ci-function $(BUILD)/place/timing.txt
 	taskset -c 0-$$(( $(CHECK_CORES) - 1 )) $(MAKE) early
 
 ci-final: ci-placed final
-	$(MAKE) check-layout check-constraints-final
+	$(MAKE) check-layout check-spares-bad check-constraints-final
 	$(MAKE) final-sims
 
 # the flow's lane once the final layout stands
@@ -413,7 +432,7 @@ signoff-layout: $(FINAL_DEF)
 # checks on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF
 # PASS and every own check passes.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_OWN := check-layout check-scan-final netsim-final modeswitch-final resets-final clock-duty modeswitch-timed views-check equiv
+SIGNOFF_OWN := check-layout check-spares check-scan-final netsim-final modeswitch-final resets-final clock-duty modeswitch-timed views-check equiv
 signoff: views $(BUILD)/final/clock.txt
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/own.txt

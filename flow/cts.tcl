@@ -88,7 +88,7 @@ foreach mode [lsearch -all -inline -not -exact $modes $tree_mode] {
 report_scenes $build tree
 
 # setup, then hold at both corners
-set_opt_config -keep_sizing_vt 1
+set_opt_config -keep_sizing_vt 1 -area_per_period $repair_area_per_period
 repair_timing -setup -setup_margin $cts_setup_margin -skip_vt_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -96,6 +96,11 @@ improve_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_scenes $build cts
+
+# spare registers, now on their leaves and chains
+set spare_registers [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare_g*_sdfh_*]
+set_dont_touch [get_cells $spare_registers]
+puts "cts: [llength $spare_registers] spare registers dont_touch"
 write_db $build/4_2_cts.odb
 write_def $build/cts.def
 report_design_area

@@ -60,10 +60,18 @@ set die_west [expr {[[$block getDieArea] xMin] / double($dbu)}]
 foreach {name y} $west_pins {
     place_pin -pin_name $name -layer $west_pin_layer -location [list $die_west $y] -force_to_die_boundary
 }
-foreach {label begin end names} $north_groups {
-    set_io_pin_constraint -pin_names $names -region top:$begin-$end
+
+# North pins stand where release 1.3 placed them, so that the outline, pins and pin order hold for
+# the chip across a new base layout. Their groups still bound them in the floorplan check.
+source flow/north_pins.tcl
+set die_north [expr {[[$block getDieArea] yMax] / double($dbu)}]
+foreach {name layer x width height} $north_pin_places {
+    place_pin -pin_name $name -layer $layer -location [list $x $die_north] -pin_size [list $width $height] \
+        -force_to_die_boundary
 }
-place_pins -hor_layers $west_pin_layer -ver_layers $north_pin_layer
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} { error "floorplan: pin [$bterm getName] is not placed" }
+}
 write_db $build/2_3_pins.odb
 
 # power grid
