@@ -144,7 +144,7 @@ $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	    || { tail -20 $(@D)/final.log; exit 1; }
 	grep -E "^(timing|final)" $(@D)/final.log
 
-GDS_INPUTS := flow/gds.py flow/picture.tcl
+GDS_INPUTS := flow/gds.py flow/picture.tcl flow/picture_spares.py
 $(BUILD)/final/gds.sha: FORCE $(FINAL_DEF)
 	$(call stamp,$(FINAL_DEF) $(GDS_INPUTS),$(PYTHON_EXE))
 
@@ -152,6 +152,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds.sha
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DEF) $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	FINAL_DEF=$(FINAL_DEF) IMAGE=$(@D)/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
 	    > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/picture_spares.py $(FINAL_DEF) $(@D)/layout.png >> $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 
 # floorplan targets held against the placed layout
 check: $(PLACED_DB)
