@@ -349,7 +349,7 @@ module tb_ahb_slave;
       check(CFG_DMRS, data & 32'h3fff);
       data = $urandom;
       write(CFG_DOPPLER, data);
-      check(CFG_DOPPLER, data & 32'h7);
+      check(CFG_DOPPLER, data & 32'h177);
       data = $urandom;
       write(CFG_LLR, data);
       check(CFG_LLR, data & 32'h1f_ffff);
