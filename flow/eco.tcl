@@ -40,9 +40,12 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
     set hold [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
     set launched [find_timing_paths -from $cell -path_delay max]
     set onward [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1e9}]
-    set taken [expr {$hold >= $skew_hold_room && $onward >= $miss + $skew_setup_room}]
-    puts [format "eco: %s misses setup by %.1f ps, hold %.1f ps, its own paths %.1f ps%s" $name $miss $hold $onward \
-        [expr {$taken ? ", clocked through a buffer" : ""}]]
+    with_output_to_variable text { report_arrival -scene fast_SS -digits 3 $clock_pin }
+    if {![regexp {\(clk_core \^\) r [^:]+:(\S+)} $text -> arrival]} { error "eco: no clk_core arrival at $name" }
+    set taken [expr {$hold >= $skew_hold_room && $onward >= $miss + $skew_setup_room
+        && $arrival + $skew_insertion_room <= $clock_insertion_limit}]
+    puts [format "eco: %s misses setup by %.1f ps, hold %.1f ps, its own paths %.1f ps, clock at %.1f ps%s" $name $miss \
+        $hold $onward $arrival [expr {$taken ? ", clocked through a buffer" : ""}]]
     if {!$taken} continue
     set net [get_nets -of_objects $clock_pin]
     dict set skew_nets $name [get_full_name $net]
@@ -70,6 +73,12 @@ if {$index} {
     global_route -end_incremental
     detailed_route -output_drc $build/drc_skew.rpt -verbose 1
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    foreach name [dict keys $skew_nets] {
+        with_output_to_variable text { report_arrival -scene fast_SS -digits 3 [get_pins $name/CLK] }
+        regexp {\(clk_core \^\) r [^:]+:(\S+)} $text -> arrival
+        puts [format "eco: %s clocked at %.1f ps through its buffer" $name $arrival]
+        if {$arrival > $clock_insertion_limit} { error "eco: $name clocked beyond the insertion limit" }
+    }
 } else {
     global_route -end_incremental
 }

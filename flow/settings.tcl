@@ -100,9 +100,10 @@ set eco_hold_margin 10.0
 
 # a register whose setup still misses after the routed repair may take its clock through a buffer
 # of its own, where its hold and the paths it launches have this much room
-set skew_buffer BUFx2_ASAP7_75t_R
+set skew_buffer BUFx2_ASAP7_75t_SL
 set skew_hold_room 25.0
 set skew_setup_room 25.0
+set skew_insertion_room 15.0
 
 # fill
 set fill_masters {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
