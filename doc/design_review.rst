@@ -6,9 +6,11 @@ Each finding was worked through with numbers, and the plan was changed for
 it. Findings R1 to R13 come from the first review, S1 to S5 from a second
 reading of the plan, H1 from the reference model's store bookkeeping
 during verification, V1 from the reset sweep after the release of
-version 1.0, and E1 to E5 from the review of the plan for the class
-override, the engineering change order of release 1.3. The last column names the test or run that
-covers each one. Runs are those of the top-level testbench
+version 1.0, E1 to E5 from the review of the plan for the class
+override, the engineering change order of release 1.3, P1 to P6 from the
+review of the spare plan of release 2.0, and F1 to F5 from the review of a
+faster speed grade, which was not built. The last column names the test or
+run that covers each one. Runs are those of the top-level testbench
 (``+test=NAME``) unless another script is named.
 
 .. list-table::
@@ -201,9 +203,10 @@ covers each one. Runs are those of the top-level testbench
        wiring, and their wires are spliced into the layout. Each new
        register's leaf is chosen from the start layout's timing of every
        clock leaf, never the latest or one with the shortest phase.
-     - make eco1-route (wire comparison with the start layout, which fails
-       on any moved clock net but a leaf that gained a register);
-       eco1-check-layout and eco1-clock-duty against release 1.2's figures
+     - release 1.3's ECO route (flow/eco_wires.py: wire comparison with
+       the start layout, which fails on any moved clock net but a leaf that
+       gained a register); its layout and clock duty checks against
+       release 1.2's figures
    * - E2
      - medium
      - New cells replace fill and the fill is listed under the frozen
@@ -226,8 +229,9 @@ covers each one. Runs are those of the top-level testbench
        load at the span's start and holds a stale value.
      - New registers join only leaves whose path to the clock root has no
        clock gate.
-     - make eco1-equiv; the forced-class slots of patterns and ahb on the
-       ECO's final netlist (make eco1-netsim)
+     - equivalence of release 1.3's netlist with the patched RTL; the
+       forced-class slots of patterns and ahb on its final netlist (from
+       release 2.0, make equiv and make netsim-final)
    * - E5
      - medium
      - CI ran coverage and mutants only on the frozen RTL, which has no
@@ -236,4 +240,94 @@ covers each one. Runs are those of the top-level testbench
      - CI runs the ECO configuration with lock, design, bench, coverage and
        mutants; the frozen configuration's function run leaves coverage and
        mutants out, since its RTL and bench are locked.
-     - make eco1-function in make ci
+     - release 1.3's CI; from release 2.0 the override is part of the RTL
+       and make ci runs the one configuration with all five checks
+   * - P1
+     - serious
+     - Release 1.3 had no spare cells, so its fix of 16 registers, 145 gates
+       and 52 branch buffers needed new base layers. A change of a third of
+       that (5 registers, 48 gates, 17 buffers) must find its cells within
+       reach of its loads.
+     - Groups of 2 registers, 16 gates and 6 BUFx4f on a 16 um grid over
+       the standard-cell band, so that four neighbouring groups hold 8
+       registers, 64 gates and 24 buffers. The count follows from the grid.
+     - make check-spares (count, cell mix, spacing and reach)
+   * - P2
+     - medium
+     - Spares of the smallest size failed the slew check in release 1.3's
+       ECO, whose cells had to drive loads up to 5.1 um away and branch
+       nets of several loads.
+     - Every spare gate at unit strength, buffers at BUFx4f, all RVT, so
+       that the leakage stage leaves them alone.
+     - make check-spares (cell mix); sign-off electrical
+   * - P3
+     - serious
+     - A spare output has no net, so the router runs M2 over it, and a
+       metal-only change that holds the other wires cannot reach it.
+     - One M2 track is held over the middle of every open spare output
+       during routing, long enough for a via landing of minimum length.
+     - make check-spares (pin access of every spare pin on the routed
+       layout)
+   * - P4
+     - medium
+     - A spare register set dont_touch at insertion stops the scan stitch
+       and the tree builder, which cannot connect pins of a dont_touch
+       instance; a register with a tied clock is an unclocked endpoint.
+     - Gates and ties are dont_touch at insertion; registers join their
+       domain's ungated clock net and the scan chains, and are set
+       dont_touch after the tree.
+     - make check-spares (dont_touch, clock leaf, chain); make check-scan;
+       sign-off clocks
+   * - P5
+     - medium
+     - About 230 more sinks on clk_core rebuild the tree, which can move
+       insertion (375.4 of 380 ps in release 1.3) and the shortest phases
+       at the registers (469.72 ps at SS, 472.44 ps at FF), for which the
+       476 ps target is already missed.
+     - Spare registers sit at grid points inside the logic, on ungated
+       leaves; insertion is read at the first tree, the phases on the
+       final layout must stay within 0.5 ps of release 1.3's and the mux
+       output within 0.1 ps.
+     - make clock (first tree); make clock-duty; make check-layout
+   * - P6
+     - low
+     - A metal-only change that renames a spare, or keeps the spare's net
+       name for a new register, makes sign-off's RTL match and later
+       ECO plans look for cells and registers that are not there.
+     - A used spare keeps its instance name, and its register output net
+       takes the RTL register's name.
+     - flow/eco_spares.py (spare use in the ECO scripts, for release 2.1)
+   * - F1
+     - serious
+     - At an 833.33 ps period the worst path is about 104 ps short, and
+       free SLVT swaps gained about 10 ps at placement, so most of the
+       difference would need RTL cuts.
+     - Not built. The faster grade was set aside.
+     - none; the figures are the review's, and no run at 833.33 ps was
+       made
+   * - F2
+     - serious
+     - The outline leaves about 300 um2 of synthesized area under the
+       63 +- 0.5% utilization check, too little for the pipeline registers
+       that the cuts of F1 need.
+     - Not built.
+     - make check (planned utilization)
+   * - F3
+     - serious
+     - Clock distortion does not shrink with the period, so every clk_core
+       phase at a faster clock falls further below 476 ps.
+     - Not built.
+     - make clock-duty
+   * - F4
+     - medium
+     - One period variable in the fast mode's constraints would move the
+       3% uncertainty under the locked 28.58 ps and leave clk_fast
+       unchanged in SLOW and SHIFT.
+     - Not built.
+     - sign-off sdc check of the mode files
+   * - F5
+     - medium
+     - The power check needs the workload at the constraints' period,
+       which a faster grade changes.
+     - Not built.
+     - sign-off power

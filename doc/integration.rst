@@ -5,23 +5,23 @@ Agusan-SLRX is delivered as one flat hard block, ``agusan_slrx``, for the
 ASAP7 kit. This page gives what chip integration needs beyond the ports and
 registers of the interface specification.
 
-Release 1.3 is an engineering change order on the layout of release 1.2.
-For integration it changes two things. CFG_DOPPLER gains CLASS [6:4] and
-FORCE [8] (interface specification, register table), which hold the Doppler
-class at a chosen value for lab, drive and fixed-Doppler conformance runs.
-Both reset to 0, so software that never writes them sees release 1.2's
-behaviour, except that CFG_DOPPLER now reads back what was written to those
-bits. The hand-off views are written again from the ECO layout. The
-outline, the pins and their order, the macros and the clock tree are those
-of release 1.2, and the clock arrivals below hold for both releases.
+Release 2.0 is a new layout of release 1.3's function. For integration the
+outline, the pins and their order are those of release 1.3 (the final DEFs
+agree in die, every pin's layer, shape and place, and the order on both
+edges). CFG_DOPPLER keeps CLASS [6:4] and FORCE [8], added in release 1.3
+(interface specification, register table), which hold the Doppler class at
+a chosen value for lab, drive and fixed-Doppler conformance runs. Both
+reset to 0. The standard cells, the clock tree and the routing are new, so
+the hand-off views are written again, and the layout carries spare groups
+for later metal-only changes (Spare cells, below).
 
 Outline and pins
 ----------------
 
 The block is a 3:2 rectangle with its long edge west, 216.864 x 325.35 um
 (70,557 um2), with a core of 214.704 x 323.19 um. These are the figures of
-every release (layouts of commits 1f09855, d594cd7, cd1392a and, through the
-ECO, a25e7d4), fixed at
+every release (layouts of commits 1f09855, d594cd7, cd1392a, through the
+ECO a25e7d4, and 4bdfdb7), fixed at
 RTL freeze from 63% utilization of the frozen netlist. The grid and LLR pins are on M4 on the
 west edge, and every other pin is on M5 on the north edge. The interface
 specification (section Pin order) gives the grid and LLR pins one by one.
@@ -92,11 +92,14 @@ three register groups (the DMRS smoothing queue and window and the LLR skid
 buffer), and 13 in the lane. All of them are RVT cells, chosen before the
 tree is built, so the tree balances the gated registers with the others.
 
-On the layout of release 1.2, with parasitics extracted by sign-off, the
-clock arrives at the port registers as follows (mean over the registers of
-each port group). The skew of clk_core over all its flops is 22.0 ps at SS
-in both functional modes (30.0 ps with the memories' clock pins), and its
-insertion from the PLL pins 375.4 ps (clk_fast) and 364.9 ps (clk_slow).
+On the layout of release 2.0 the skew of clk_core over all its flops is
+36.5 ps at SS in both functional modes (memories included), and its
+insertion from the PLL pins 374.1 ps (clk_fast) and 364.0 ps (clk_slow)
+(``make check-layout`` in the clean clone of 4bdfdb7). On the layout of
+release 1.2, with parasitics extracted by sign-off, the clock arrived at the
+port registers as follows (mean over the registers of each port group),
+with 22.0 ps of skew and 375.4 ps and 364.9 ps of insertion. These arrivals
+were not measured again on release 2.0; its Liberty models carry its own.
 
 .. list-table::
    :header-rows: 1
@@ -336,6 +339,32 @@ puts the memory layout in those cells. Their LEF abstracts are not drawn
 into the GDS, since their M4 supply straps start 24 nm from the signal
 pin on the same track, which the kit's DRC deck refuses (M4 end-to-end
 spacing, 40 nm) and which is the memory's matter, not the block's.
+
+Spare cells
+-----------
+
+From release 2.0 the layout holds 116 spare groups on a 16 um grid over the
+standard-cell band (specification, Floorplan). ``make views`` writes the spare
+map ``agusan_slrx_spares.csv`` beside the other views, one row for each spare
+cell: group, instance, master, place, orientation, clock domain, clock leaf
+net of each register, and tie net.
+
+A metal-only change may use these cells and nothing else of the base layers:
+
+- Any spare gate or buffer. Its inputs are tied to its group's TIEHI or
+  TIELO net and its output is open. The change moves the inputs that it
+  uses onto their new nets and leaves the others tied.
+- A spare register, on its domain's scan chain with D tied low and its
+  clock on an ungated leaf (hclk for the four groups nearest the AHB slave,
+  clk_core for the rest). The change rewires D and QN only, so the clock
+  and scan wiring stay. A used register keeps its instance name, and its
+  QN net takes the name of the RTL register that it implements.
+- The TIEHI and TIELO cells as constant sources.
+
+Every open spare output has a free M2 via landing on the routed layout,
+which ``make check-spares`` checks together with the count, cell mix,
+spacing, ties, dont_touch, clock leaves and chains. No spare cell may move
+or change its master, since that changes the base layers.
 
 Resets
 ------
