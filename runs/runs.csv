@@ -75,3 +75,11 @@ signoff-a25e7d4,a25e7d4,final,fast,14.8,0.0,12.1,,0,,make signoff on a clean clo
 signoff-a25e7d4,a25e7d4,final,slow,337.8,0.0,12.1,,0,,make signoff; slow and shift setup +337.8 / +375.9 / +396.0 ps SS / TT / FF
 release-1.3,a25e7d4,final,fast,14.8,0.0,12.1,,0,,signoff run signoff/agusan_slrx_eco1.toml --release -j 6 on the layout of signoff-a25e7d4; SIGNOFF PASS 30 checks; record equal
 drc-1.3-seeds,a25e7d4,final,,,,,,0,,signoff run signoff/agusan_slrx_eco1.toml --only drc --seed 1..4 on release 1.3's layout (clone of a25e7d4): all pass; 312 distinct windows of 726 with the default draw
+spares-20a,080341e+,final,fast,4.4,0.0,10.3,,5,,first spare layout: spares left to legalization (registers moved up to 19 um); held M2 tracks read as 5 end-of-line faults by the eco stage's check; flow timing at SS
+spares-20b,080341e+,final,fast,5.9,0.0,10.5,,0,,spares fixed at insertion, ties split, placement repair without the clock mux gating checks (placed +28.7 ps); pin placer moved 34 north pins; not kept
+spares-20c,080341e+,eco,fast,-21.7,-622.0,13.2,,0,,north pins from release 1.3's table; lane paths between clock gate branches; repairs stopped on cost
+spares-20d,080341e+,eco,fast,-9.6,-18.9,23.4,,0,,repairs behind the tree with -area_per_period 10; 3 lane registers still short
+spares-20e,080341e+,final,fast,0.8,0.0,12.9,,0,,attempt: clock mux flip-flops and trunk buffers at release 1.3's places; mux output SS 475.35 ps but FF low phase at the registers 470.18 ps; not adopted
+signoff-f826457,f826457,final,fast,7.2,0.0,8.9,,0,,make signoff on a clean clone: sign-off slack passed, but five RVT clock buffers put lane registers at 387.8 ps, over the 380 ps insertion target; run ended
+signoff-4bdfdb7,4bdfdb7,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone (second invocation after an out-of-memory kill): SIGNOFF PASS 28 checks; skew 36.5 ps; insertion 374.1 / 364.0 ps; power 63.43 mW; spares 116 groups 3016 cells; release 2.0
+ci-4bdfdb7,4bdfdb7,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, ten cores, make signoff beside it: exit 0 in 3045 s; placed fast SS +17.8 ps

@@ -2,20 +2,20 @@ name,figure,value
 agusan_slrx,bench_lanes,1
 agusan_slrx,bench_latency_cycles,28
 agusan_slrx,bench_span_cycles,5087
-agusan_slrx,cell_area_um2,15557.2
+agusan_slrx,cell_area_um2,16029.5
 agusan_slrx,core_area_um2,69390.2
 agusan_slrx,die_area_um2,70556.7
-agusan_slrx,excepted_endpoints,3140
+agusan_slrx,excepted_endpoints,3156
 agusan_slrx,exceptions,34
-agusan_slrx,hold_slack_ns,0.01208
+agusan_slrx,hold_slack_ns,0.008891
 agusan_slrx,max_delays_ns,5.48688
 agusan_slrx,period_ns,0.95238
-agusan_slrx,power_mw,63.3138
+agusan_slrx,power_mw,63.4261
 agusan_slrx,re_per_lane_cycle,1.0002
-agusan_slrx,setup_slack_ns,0.014942
-agusan_slrx,synth_cells,93892
-agusan_slrx,timed_endpoints,112035
-agusan_slrx,wire_length_um,843612
+agusan_slrx,setup_slack_ns,0.006654
+agusan_slrx,synth_cells,93457
+agusan_slrx,timed_endpoints,113075
+agusan_slrx,wire_length_um,835890
 agusan_slrx_eco1,bench_lanes,1
 agusan_slrx_eco1,bench_latency_cycles,28
 agusan_slrx_eco1,bench_span_cycles,5087
