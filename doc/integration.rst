@@ -168,8 +168,8 @@ integration uses (OpenROAD for the abstract, layout and netlist, OpenSTA for
 the models and constraints, KLayout for the GDS) and reads the routed
 database with the place-and-route tool that wrote it. It fails on any load
 error, missing file or disagreement. The figures below come from
-``make eco1-views-check`` on the views of release 1.3, written from the ECO
-layout of commit 04e60e7.
+``make views-check`` on the views of release 2.0, in ``make signoff`` on
+the clean clone of commit 4bdfdb7.
 
 The models treat the on-chip variation derate of the block's constraints
 (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the SRAMs) as
@@ -262,33 +262,33 @@ from the flat figure by more than 5 ps or 2% of it, whichever is larger.
      - Beyond tolerance
    * - FAST, SS
      - 1,500
-     - +0.8 ps (ahb_haddr[7] setup fall)
-     - +1.2 ps (llr_data[57] late fall)
+     - +0.8 ps (ahb_haddr[10] setup rise)
+     - +1.3 ps (llr_data[129] late fall)
      - 0
    * - FAST, FF
      - 1,500
-     - +0.2 ps (ahb_haddr[5] setup fall)
-     - +0.9 ps (llr_data[11] late fall)
+     - +0.4 ps (ahb_haddr[11] setup rise)
+     - +1.0 ps (llr_data[57] late rise)
      - 0
    * - SLOW, SS
      - 1,500
-     - +0.8 ps (ahb_haddr[7] setup fall)
-     - +1.3 ps (llr_data[3] late fall)
+     - +0.8 ps (ahb_haddr[10] setup rise)
+     - +1.4 ps (llr_data[129] late fall)
      - 0
    * - SLOW, FF
      - 1,500
-     - +0.2 ps (ahb_haddr[5] setup fall)
-     - +0.9 ps (llr_data[73] late fall)
+     - +0.4 ps (ahb_haddr[11] setup rise)
+     - +1.0 ps (llr_data[77] late rise)
      - 0
    * - SHIFT, SS
      - 1,568
-     - +0.9 ps (ahb_haddr[7] setup fall)
-     - +1.5 ps (llr_data[23] late fall)
+     - +1.0 ps (ahb_haddr[10] setup rise)
+     - +1.5 ps (llr_data[129] late fall)
      - 0
    * - SHIFT, FF
      - 1,568
-     - +0.4 ps (ahb_haddr[7] setup fall)
-     - +0.8 ps (llr_data[11] late fall)
+     - +0.5 ps (ahb_haddr[11] setup rise)
+     - +0.8 ps (llr_data[52] late rise)
      - 0
 
 The place-and-route tool can time the inputs of a gate that carry one signal
