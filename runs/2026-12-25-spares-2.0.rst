@@ -100,10 +100,12 @@ repair's session only.
 Clock tree
 ----------
 
-At the first tree (placement parasitics, ``make clock``), the spares'
-232 more sinks gave 375.1 ps of insertion and 32.0 ps of skew (run 20a);
-release 1.2's tree read 404.6 ps and 17.9 ps by the same report, and
-375.4 ps and 22.0 ps on its final layout. On the final layouts:
+At the first tree (placement parasitics, the clock report on the tree
+stage's database), the spares' 232 more sinks gave 375.1 ps of insertion
+and 32.0 ps of skew in run 20a, and 399.2 ps and 38.0 ps in run 20d, whose
+tree release 2.0 keeps. Release 1.2's tree read 404.6 ps and 17.9 ps by
+the same report, and 375.4 ps and 22.0 ps on its final layout, so this
+estimate runs high and the final figures below decide. On the final layouts:
 
 .. list-table::
    :header-rows: 1
