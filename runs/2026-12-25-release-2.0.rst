@@ -200,9 +200,12 @@ was written.
 
 DRC draws: ``signoff run signoff/agusan_slrx.toml --only drc --seed N
 -j 2`` for N of 1 to 4 on the same layout, each with its own ``--out``,
-started at 11:44. Draws 1 to 3 passed with no marker of a judged rule
-(3,729, 3,639 and 3,789 s); draw 4 had not ended when this record was
-written.
+started at 11:44. All four passed with no marker of a judged rule (3,729,
+3,639, 3,789 and 3,964 s). The unjudged markers, in the 14 or 15 rules
+that stock blocks break too, were 75,954, 75,199, 76,483 and 79,727. With
+the default draw of ``signoff-4bdfdb7`` the five draws checked 309
+distinct windows of the die's 726 (runs/drc_windows.py: 146, then 70, 54,
+25 and 14 new windows).
 
 CI
 --
