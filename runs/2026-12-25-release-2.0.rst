@@ -195,8 +195,16 @@ Release run and DRC draws
 
 ``release-2.0``: ``signoff run signoff/agusan_slrx.toml --release -j 5``
 in the same clone, on that layout, with its own ``--out``, started at 12:21
-beside the own checks and the DRC draws. It had not ended when this record
-was written.
+beside the own checks and the DRC draws. It ended in SIGNOFF PASS with the
+release bars in 80 minutes, the record equal, so it measured the same
+layout as ``signoff-4bdfdb7``::
+
+    PASS  drc          3 of 3 items passed, 3770 s
+    PASS  mutants      2 of 2 items passed, 3805 s
+    PASS  sdc          32 of 32 items passed, 4790 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS agusan_slrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 DRC draws: ``signoff run signoff/agusan_slrx.toml --only drc --seed N
 -j 2`` for N of 1 to 4 on the same layout, each with its own ``--out``,

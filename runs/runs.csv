@@ -82,5 +82,6 @@ spares-20d,080341e+,eco,fast,-9.6,-18.9,23.4,,0,,repairs behind the tree with -a
 spares-20e,080341e+,final,fast,0.8,0.0,12.9,,0,,attempt: clock mux flip-flops and trunk buffers at release 1.3's places; mux output SS 475.35 ps but FF low phase at the registers 470.18 ps; not adopted
 signoff-f826457,f826457,final,fast,7.2,0.0,8.9,,0,,make signoff on a clean clone: sign-off slack passed, but five RVT clock buffers put lane registers at 387.8 ps, over the 380 ps insertion target; run ended
 signoff-4bdfdb7,4bdfdb7,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone (second invocation after an out-of-memory kill): SIGNOFF PASS 28 checks; skew 36.5 ps; insertion 374.1 / 364.0 ps; power 63.43 mW; spares 116 groups 3016 cells; release 2.0
+release-2.0,4bdfdb7,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx.toml --release -j 5 on the layout of signoff-4bdfdb7; SIGNOFF PASS 29 checks; record equal; 80 min
 ci-4bdfdb7,4bdfdb7,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, ten cores, make signoff beside it: exit 0 in 3045 s; placed fast SS +17.8 ps
 drc-2.0-seeds,4bdfdb7,final,,,,,,0,,signoff run signoff/agusan_slrx.toml --only drc --seed 1..4 on release 2.0's layout: all pass; 309 distinct windows of 726 with the default draw

@@ -63,7 +63,7 @@ own checks. The spares are in
 | Outline, die area, pins | 3:2, at most 70,600 um2 | 216.9 x 325.4 um, 70,557 um2 | the same die, 402 pins with the same layers, shapes, places and order | check-layout, flow/pin_compare.py |
 | Router violations | none | 0 | 0 | check-layout |
 | Spare groups | a third of release 1.3's ECO within four neighbouring groups | | 116 groups of 26 cells, 3,016 cells, 389 um2; grid 16 um (neighbours 15.90 to 15.98 um); 97.6% of logic within 11.3 um of a group, 97.7% within 25.3 um of four; 2,552 of 2,552 open outputs reachable | check-spares |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (make signoff); release run SIGNOFF PASS with the release bars, 30 checks passed, record equal | SIGNOFF PASS, 28 checks passed (make signoff, run signoff-4bdfdb7); the release run on that layout had not ended when this was written | sign-off, `make signoff` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (make signoff); release run SIGNOFF PASS with the release bars, 30 checks passed, record equal | SIGNOFF PASS, 28 checks passed (make signoff, run signoff-4bdfdb7); release run SIGNOFF PASS with the release bars, 29 checks passed, record equal | sign-off, `make signoff` |
 | Kit DRC | clean | 0 markers of the judged rules in the default draw and draws 1 to 4, 312 distinct windows of 726 | 0 markers of the judged rules in the default draw and draws 1 to 4, 309 distinct windows of 726 | sign-off drc |
 | Span of 5,088 REs, REs per lane per cycle | at most 9,366 cycles, at least 0.98 | 5,087 cycles, 1.000 | 5,087 cycles, 1.000 | sign-off bench, goals |
 | Control outputs after reset | never unknown | 0 unknown in 95,829 and 44,705 samples (and 72,804 and 172,876 in ahb and patterns) | the same counts, 0 unknown | four-state run, final netlist |
