@@ -97,6 +97,14 @@ the integration notes describe. Release 1.3's ECO is retired from the
 build; the ECO scripts in flow/ stay, made general, with a spare mode for
 the next change.
 
+`make signoff` on a clean clone of commit 4bdfdb7 ended its sign-off run
+in SIGNOFF PASS with 28 checks passed, and every own check passed but
+clock-duty and modeswitch-timed. The release run on that layout
+(`--release`, own `--out`) ended in SIGNOFF PASS with 29 checks passed and
+the record equal, and the DRC draws with `--seed` 1 to 4 passed (309
+distinct windows of 726 with the default draw). The figures in this README
+come from those runs and from the release's own checks.
+
 Of the power fall from release 1.1's 137.8 mW to about 63 mW, 68.4 mW is
 the clock pin energy that the memories' abstract charges on every edge
 whatever ce is. A compiled SRAM gated internally by its ce would draw much
