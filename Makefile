@@ -204,7 +204,7 @@ views: $(BUILD)/final/$(TOP).gds
 	        || { tail -20 $(BUILD)/views/$${scene%/*}_$${scene#*/}.log; exit 1; }; \
 	done
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP).def $(BUILD)/views/
-	python3 flow/spare_map.py $(FINAL_DEF) $(BUILD)/place/spares.txt $(BUILD)/views/$(TOP)_spares.csv
+	$(ODB_PYTHON) flow/spare_map.py $(FINAL_DEF) $(BUILD)/place/spares.txt $(BUILD)/views/$(TOP)_spares.csv
 	ls $(BUILD)/views
 
 # The hand-off views read back: abstract against layout, netlist counts, GDS, each mode's constraints,
@@ -478,3 +478,4 @@ INTERFACE_DOC ?= doc/interface.rst
 pin-tables-check:
 	python3 doc/pin_tables.py --doc $(INTERFACE_DOC) $(if $(PINS_DEF),--def $(PINS_DEF))
 
+include eco/eco2.mk

@@ -171,6 +171,89 @@ class Netlist:
             raise SystemExit(f"eco logic: {len(stuck)} cells on a combinational loop, first {stuck[0]}")
         self.words = words
 
+    def source_key(self, net):
+        """The source a net stands for when no combinational cell drives it, and whether it is inverted."""
+        found = self.driver.get(net)
+        if found is None:
+            return (f"port:{net}" if net in self.ports else f"open:{net}"), False
+        name, pin = found
+        kind = self.kind(name)
+        if kind == "ff":
+            return f"reg:{register_key(name)}", True
+        if kind in ("latch", "gate", "macro"):
+            return f"{kind}:{register_key(name)}/{pin}", False
+        return None, False
+
+    def support(self, net, limit, memo=None):
+        """The sources of a net's cone, or None when there are more than limit."""
+        memo = {} if memo is None else memo
+        if net in memo:
+            return memo[net]
+        key, _ = self.source_key(net)
+        if key is not None:
+            memo[net] = frozenset([key])
+            return memo[net]
+        name, pin = self.driver[net]
+        cell = self.cells[name]
+        functions = self.library[cell["master"]]["functions"]
+        found = set()
+        for input_pin, input_net in cell["pins"].items():
+            if input_pin in functions:
+                continue
+            inner = self.support(input_net, limit, memo)
+            if inner is None:
+                memo[net] = None
+                return None
+            found |= inner
+            if len(found) > limit:
+                memo[net] = None
+                return None
+        memo[net] = frozenset(found)
+        return memo[net]
+
+    def cone(self, net, assign, mask, memo):
+        """A net's word over the given source words."""
+        if net in memo:
+            return memo[net]
+        key, inverted = self.source_key(net)
+        if key is not None:
+            memo[net] = (~assign[key] & mask) if inverted else assign[key]
+            return memo[net]
+        name, pin = self.driver[net]
+        cell = self.cells[name]
+        functions = self.library[cell["master"]]["functions"]
+        values = {"MASK": mask}
+        for input_pin, input_net in cell["pins"].items():
+            if input_pin not in functions:
+                values[input_pin] = self.cone(input_net, assign, mask, memo)
+        memo[net] = eval(self.function(cell["master"], pin), {}, values) & mask
+        return memo[net]
+
     def next_state(self, name):
         """The word at a register's D pin, with scan off."""
         return self.word(self.cells[name]["pins"]["D"])
+
+
+def same_function(first, first_net, second, second_net, limit=20, inverted=False):
+    """Whether two nets of two netlists compute the same function, by every input pattern of the
+    union of their cones' sources; None when that union is too large to try."""
+    first_support = first.support(first_net, limit)
+    second_support = second.support(second_net, limit)
+    if first_support is None or second_support is None:
+        return None
+    sources = sorted(first_support | second_support)
+    if len(sources) > limit:
+        return None
+    size = 1 << len(sources)
+    mask = (1 << size) - 1
+    assign = {}
+    for index, key in enumerate(sources):
+        half = 1 << index
+        word = ((1 << half) - 1) << half
+        width = 2 * half
+        while width < size:
+            word |= word << width
+            width *= 2
+        assign[key] = word
+    other = second.cone(second_net, assign, mask, {})
+    return first.cone(first_net, assign, mask, {}) == ((~other & mask) if inverted else other)

@@ -20,6 +20,7 @@ import eco_logic as logic
 parser = argparse.ArgumentParser()
 parser.add_argument("--leaves", nargs=2, metavar=("START", "LEAVES"))
 parser.add_argument("--prefix", default="eco")
+parser.add_argument("--spares", help="name pattern of the start's spare cells, which the RTL does not hold")
 parser.add_argument("paths", nargs="*")
 arguments = parser.parse_args()
 library = logic.read_cells()
@@ -49,7 +50,21 @@ def trusted(word):
     ones = bin(word).count("1")
     return min(ones, logic.WIDTH - ones) >= logic.WIDTH // TRUSTED_SHARE
 
+
+# A rare word is matched only where every input pattern of the two cones' sources agrees.
+EXACT_CANDIDATES = 200
+
+
+def exact_matches(patched_net, words):
+    found = []
+    for net in sorted(words)[:EXACT_CANDIDATES]:
+        if logic.same_function(patched, patched_net, start, net):
+            found.append(net)
+    return found
+
 start_registers = start.registers()
+if arguments.spares:
+    start_registers = {key: name for key, name in start_registers.items() if not re.match(arguments.spares, name)}
 patched_registers = patched.registers()
 new_registers = sorted(key for key in patched_registers if key not in start_registers)
 removed = sorted(key for key in start_registers if key not in patched_registers)
@@ -82,6 +97,8 @@ while stack:
     word = patched.word(net)
     found = patched.driver.get(net)
     if found is None or patched.kind(found[0]) != "comb" or (word in start_words and trusted(word)):
+        continue
+    if word in start_words and exact_matches(net, start_words[word]):
         continue
     added_functions.add(found[0])
     stack.extend(n for p, n in patched.cells[found[0]]["pins"].items() if p != found[1])
@@ -156,6 +173,20 @@ def start_net_for(patched_net, near):
         return nearest(start_words[word], near)
     if patched_net in memo:
         return memo[patched_net]
+    if gate_output and word in start_words:
+        exact = exact_matches(patched_net, start_words[word])
+        if exact:
+            memo[patched_net] = nearest(exact, near)
+            return memo[patched_net]
+    complement = ~word & MASK
+    if gate_output and complement in start_words:
+        exact = [net for net in sorted(start_words[complement])[:EXACT_CANDIDATES]
+                 if logic.same_function(patched, patched_net, start, net, inverted=True)]
+        if exact:
+            net = new_net()
+            add_cell("INVx1_ASAP7_75t_R", {"A": nearest(exact, near), "Y": net})
+            memo[patched_net] = net
+            return net
     if not gate_output:
         complement = ~word & MASK
         if complement in start_words:
