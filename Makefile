@@ -184,13 +184,24 @@ check-spares: $(FINAL_DEF)
 	LAYOUT_DB=$(BUILD)/final/6_final.odb SPARES_DUMP=$(BUILD)/final/spares_dump.txt \
 	    $(subst -threads $(THREADS),-threads 1,$(PNR)) flow/spares_dump.tcl > $(BUILD)/final/spares_dump.log 2>&1 \
 	    || { tail -20 $(BUILD)/final/spares_dump.log; exit 1; }
-	python3 flow/check_spares.py --def $(FINAL_DEF) --spares $(BUILD)/place/spares.txt \
-	    --scan-map $(BUILD)/place/scan_chains.map --scan-order $(BUILD)/place/scan_chains.order \
-	    --dump $(BUILD)/final/spares_dump.txt --settings flow/settings.tcl
+	python3 flow/check_spares.py --dump $(BUILD)/final/spares_dump.txt --spares $(BUILD)/place/spares.txt \
+	    --scan-map $(BUILD)/place/scan_chains.map --scan-order $(BUILD)/place/scan_chains.order --settings flow/settings.tcl
 
 # the spare check on six broken copies of the final layout, each of which must fail
 check-spares-bad: check-spares
-	BUILD=$(BUILD) tests/spares/bad_inputs.sh $(BUILD)/spares-bad
+	BUILD=$(BUILD) PNR="$(subst -threads $(THREADS),-threads 1,$(PNR))" tests/spares/bad_inputs.sh $(BUILD)/spares-bad
+
+# clk_core, hclk and scan_clk arrivals at the port registers of the final layout, every mode and
+# corner on its extracted parasitics; a release's table is copied to doc/port_arrivals.rst
+.PHONY: port-arrivals
+port-arrivals: $(BUILD)/final/port_arrivals.rst
+
+$(BUILD)/final/port_arrivals.rst: $(FINAL_DEF) flow/port_arrivals.tcl
+	LAYOUT_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef PORT_ARRIVALS=$@.new \
+	    $(subst -threads $(THREADS),-threads 2,$(PNR)) flow/port_arrivals.tcl > $(BUILD)/final/port_arrivals.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/port_arrivals.log; exit 1; }
+	mv $@.new $@
+	cat $@
 
 # hand-off views: GDS, LEF, Liberty of each mode and corner, netlist, SPEF and SDC
 VIEW_SCENES := fast/SS fast/FF slow/SS slow/FF shift/SS shift/FF
@@ -349,9 +360,10 @@ resets-final:
 # what CI runs on every landing
 .PHONY: ci check-slack test check-scan equiv equiv-early netsim modeswitch signoff-layout
 FUNCTION_JOBS ?= $(shell nproc)
-TEST_CHECKS ?= lock,design,bench,coverage,mutants
+TEST_CHECKS ?= lock,design,bench
 test:
 	signoff run signoff/$(TOP).toml --only $(TEST_CHECKS) -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci
+	$(MAKE) eco2-function
 	python3 -m pytest -q tests/test_model.py
 	tests/check_cases.sh
 	tests/units/run.sh $(BUILD)/units
@@ -387,37 +399,77 @@ check-constraints-final: $(FINAL_DEF)
 	$(call check_constraints,final,LAYOUT_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef)
 
 # CI runs in two lanes. The flow has THREADS cores, and after the final layout its lane goes on with
-# the proof of the final netlist. The check lane has the rest (CHECK_CORES) for the function checks,
-# then the placed layout's checks and early sign-off, then the final layout's checks beside
-# sign-off's layout run. Sign-off's layout run in CI leaves constrained, exceptions and sdc to make
-# signoff: those three mode audits took 23 minutes each, and the constraint gates of the placed and
-# final layouts find unconstrained ends and constraints that match nothing in seconds. The netsim
-# and modeswitch runs on the synthesized and placed netlists are left out, since final-sims repeats
-# them on the final netlist, which equiv proves equal to the RTL.
+# the proof of the final netlist, then the release's ECO and the proof of its netlist. The check lane
+# has the rest (CHECK_CORES) for the function checks (the frozen design's lock, design and bench, and
+# the patched copy's with coverage and mutants, which judge the released RTL and bench), then the
+# placed layout's checks and early sign-off, then the final layout's checks beside sign-off's layout
+# run. Sign-off's layout run in CI leaves constrained, exceptions and sdc to make signoff: those
+# three mode audits took 23 minutes each, and the constraint gates of the placed and final layouts
+# find unconstrained ends and constraints that match nothing in seconds. The netsim and modeswitch
+# runs on the synthesized and placed netlists are left out, since final-sims repeats them on the
+# final netlist, which equiv proves equal to the RTL.
+#
+# Sign-off's layout run times nine scenes, one core each, and checks routing in tiles of two
+# threads; with the check lane's cores alone its jobs queued for 30 minutes while the flow's lane
+# stood idle after the proof, so it takes CI_LAYOUT_JOBS.
 CHECK_CORES = $(shell cores=$$(( $$(nproc) - $(THREADS) )); echo $$(( cores < 2 ? 2 : cores )))
-.PHONY: ci-function ci-placed ci-final ci-equiv
+CI_LAYOUT_JOBS = $(shell cores=$$(( $$(nproc) - 3 )); echo $$(( cores < 2 ? 2 : cores )))
+CI_STEPS = $(BUILD)/ci/steps.txt
+CI_STAGES := $(NETLIST) $(FLOORPLAN_DB) $(PLACED_DB) $(CTS_DB) $(ROUTED_DB) $(ECO_DB) $(LEAKAGE_DB) $(FINAL_DEF)
+
+# a step's start and end for the runs table; the step's status is kept
+define ci_step
+	@mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); $(2); status=$$?; echo "$(1) $$start $$(date +%s) $$status" >> $(CI_STEPS); exit $$status
+endef
+
+.PHONY: ci-function ci-placed ci-final ci-equiv ci-eco ci-eco-synth ci-signoff-layout ci-steps
 ci:
-	$(MAKE) -j 3 --output-sync=target signoff-layout ci-final ci-equiv \
-	    FUNCTION_JOBS=$(CHECK_CORES) SIGNOFF_LAYOUT_JOBS=$(CHECK_CORES) \
+	@mkdir -p $(BUILD)/ci
+	@echo "start $$(date +%s) $$(date +%s) 0" > $(CI_STEPS)
+	$(MAKE) -j 5 --output-sync=target ci-signoff-layout ci-final ci-equiv ci-eco ci-eco-synth \
+	    FUNCTION_JOBS=$(CHECK_CORES) SIGNOFF_LAYOUT_JOBS=$(CI_LAYOUT_JOBS) \
 	    SIGNOFF_LAYOUT_CHECKS=placement,macros,grid,routing,slack
-	$(MAKE) pin-tables-check PINS_DEF=$(FINAL_DEF)
+	$(call ci_step,pin-tables,$(MAKE) pin-tables-check PINS_DEF=$(FINAL_DEF))
+	@$(MAKE) --no-print-directory ci-steps
+
+# each step's minutes from the start of CI, the flow's stages by their databases' dates
+ci-steps:
+	@start=$$(awk '$$1 == "start" { print $$2 }' $(CI_STEPS)); \
+	for stage in $(CI_STAGES); do \
+	    test -e $$stage && echo "$$stage $$(stat -c %Y $$stage)" ; \
+	done | awk -v start=$$start '{ printf "flow %-34s done at %6.1f min\n", $$1, ($$2 - start) / 60 }'; \
+	awk 'NR == 1 { start = $$2 } $$1 != "start" \
+	    { printf "step %-20s %6.1f to %6.1f min, %5.1f min, exit %d\n", $$1, ($$2 - start) / 60, ($$3 - start) / 60, \
+	      ($$3 - $$2) / 60, $$4 }' $(CI_STEPS)
 
 # synthesis runs two jobs of eight threads, so the checks wait for it
 ci-function: $(NETLIST)
-	$(MAKE) test
+	$(call ci_step,function,$(MAKE) test)
 
 # early takes sign-off's default of a job for each core it may use, so it gets the lane's cores only
 ci-placed: ci-function $(BUILD)/place/timing.txt
-	$(MAKE) check check-slack check-scan check-constraints
-	taskset -c 0-$$(( $(CHECK_CORES) - 1 )) $(MAKE) early
+	$(call ci_step,placed-checks,$(MAKE) check check-slack check-scan check-constraints)
+	$(call ci_step,early,taskset -c 0-$$(( $(CHECK_CORES) - 1 )) $(MAKE) early)
 
 ci-final: ci-placed final
-	$(MAKE) check-layout check-spares-bad check-constraints-final
-	$(MAKE) final-sims
+	$(call ci_step,final-checks,$(MAKE) check-layout check-spares-bad check-constraints-final)
+	$(call ci_step,final-sims,$(MAKE) final-sims)
 
 # the flow's lane once the final layout stands
 ci-equiv: final
-	$(MAKE) equiv
+	$(call ci_step,equiv,$(MAKE) equiv)
+
+# the patched RTL's synthesis waits for the frozen one, then runs beside the flow
+ci-eco-synth: $(NETLIST)
+	$(call ci_step,eco-synth,$(MAKE) eco2-synth)
+
+ci-eco: ci-equiv ci-eco-synth
+	$(call ci_step,eco,$(MAKE) eco2-final)
+	$(call ci_step,eco-equiv,$(MAKE) eco2-equiv)
+
+ci-signoff-layout: final
+	$(call ci_step,signoff-layout,$(MAKE) signoff-layout)
 
 # The three mode audits behind constrained, exceptions and sdc take one core each for about 23
 # minutes and start once all nine scenes are timed. With fewer than three jobs they queue.

@@ -8,8 +8,9 @@ reading of the plan, H1 from the reference model's store bookkeeping
 during verification, V1 from the reset sweep after the release of
 version 1.0, E1 to E5 from the review of the plan for the class
 override, the engineering change order of release 1.3, P1 to P6 from the
-review of the spare plan of release 2.0, and F1 to F5 from the review of a
-faster speed grade, which was not built. The last column names the test or
+review of the spare plan of release 2.0, F1 to F5 from the review of a
+faster speed grade, which was not built, and T1 to T4 from the review of
+release 2.1's store-error flag, a change made on the spares in metal only. The last column names the test or
 run that covers each one. Runs are those of the top-level testbench
 (``+test=NAME``) unless another script is named.
 
@@ -331,3 +332,41 @@ run that covers each one. Runs are those of the top-level testbench
        which a faster grade changes.
      - Not built.
      - sign-off power
+   * - T1
+     - serious
+     - A set taken in the ERROR cycles from the registered address misses
+       a store whose address phase falls in the last cycle of a core reset
+       (core_ready rises before the ERROR cycles) and counts a word-address
+       store refused for its size as a store error.
+     - The flag is set in the cycle that decides the ERROR, from the
+       address phase's own decode with core_ready low, or from the wait
+       state that drops the store.
+     - store_err (last and first cycle around the release, halfword
+       store), on the patched RTL and on the ECO's netlist
+   * - T2
+     - serious
+     - Tie nets and cut nets held as special wiring while the changed nets
+       route short or block the pins that moved onto them, and a
+       nets_rerouted target without a bound checks nothing.
+     - Every net whose connections change is deleted and routed again:
+       the new nets, the touched groups' tie nets, the used registers'
+       scan outputs and the old D nets of ahb_irq and read data bit 8,
+       49 nets in all. Sign-off's nets_rerouted target is at most 49.
+     - make eco2-route (router check rounds, eco_wires); sign-off frozen
+       and nets_rerouted of agusan_slrx_eco2
+   * - T3
+     - serious
+     - An interrupt term ORed behind the folded synchronous reset of
+       ahb_irq drives the interrupt high in the first cycle of hresetn
+       while STORE_ERR and IRQ_EN[8] are still set.
+     - The new term is ANDed with the synchronized bus reset, as every new
+       term into an existing register's D is.
+     - store_err (hresetn with both bits set); eqcheck of the ECO's
+       netlist
+   * - T4
+     - medium
+     - The kit's SDFHx1 has QN only, so a net named after the new register
+       on a spare flop carries the register's complement.
+     - The spare registers take the RTL's next state at D, and no net is
+       renamed.
+     - make eco2-equiv; flow/eco_edit.py's register-by-register compare

@@ -78,14 +78,23 @@ $(ECO2_APPLIED): $(ECO2)/place/inputs.sha
 # The changed nets are routed with every other net held as special wiring, and spliced back; nets
 # with end-of-line violations against held wires are routed again as ordinary nets. No clock net
 # may move.
+# The nets of the start's setup paths within ECO2_CRITICAL_PS of failing at fast SS are held a track
+# wider as well, so that no new wire couples to them.
 ECO2_ROUTED := $(ECO2)/route/routed.def
+ECO2_CRITICAL_PS := 10
 $(ECO2)/route/inputs.sha: FORCE $(ECO2_APPLIED)
-	$(call stamp,$(ECO2_APPLIED) flow/settings.tcl flow/read.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_splice.py \
-	    flow/eco_check.tcl flow/eco_violations.py flow/eco_cleanup.tcl flow/eco_wires.py,$(PNR))
+	$(call stamp,$(ECO2_APPLIED) $(BUILD)/final/6_final.odb $(BUILD)/final/$(TOP).spef constraints/fast.sdc flow/settings.tcl \
+	    flow/read.tcl flow/eco_critical.tcl flow/eco_hold.py flow/eco_route.tcl flow/eco_splice.py flow/eco_check.tcl \
+	    flow/eco_violations.py flow/eco_cleanup.tcl flow/eco_landings.tcl flow/eco_wires.py,$(PNR) $(ECO2_CRITICAL_PS))
 
 $(ECO2_ROUTED): $(ECO2)/route/inputs.sha
-	$(ODB_PYTHON) flow/eco_hold.py $(ECO2_APPLIED) $(ECO2)/place/nets.txt $(@D)/scratch.def > $(@D)/hold.log 2>&1 \
-	    || { tail -20 $(@D)/hold.log; exit 1; }
+	LAYOUT_DB=$(BUILD)/final/6_final.odb SPEF=$(BUILD)/final/$(TOP).spef SLACK_PS=$(ECO2_CRITICAL_PS) \
+	    CRITICAL_NETS=$(@D)/critical_nets.txt $(subst -threads $(THREADS),-threads 4,$(PNR)) flow/eco_critical.tcl \
+	    > $(@D)/critical.log 2>&1 || { tail -20 $(@D)/critical.log; exit 1; }
+	grep "^eco critical" $(@D)/critical.log
+	$(ODB_PYTHON) flow/eco_hold.py $(ECO2_APPLIED) $(ECO2)/place/nets.txt $(@D)/scratch.def $(@D)/critical_nets.txt \
+	    > $(@D)/hold.log 2>&1 || { tail -20 $(@D)/hold.log; exit 1; }
+	grep "^eco hold" $(@D)/hold.log
 	STAGE_DIR=$(@D) SCRATCH_DEF=$(@D)/scratch.def ROUTED_SCRATCH=$(@D)/scratch_routed.def $(PNR) flow/eco_route.tcl \
 	    > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	python3 flow/eco_splice.py $(ECO2_APPLIED) $(@D)/scratch_routed.def $(ECO2)/place/nets.txt $(@D)/spliced.def
@@ -187,9 +196,13 @@ eco2-check-spares: $(ECO2_FINAL_DEF)
 	LAYOUT_DB=$(ECO2_LAYOUT)/6_final.odb SPARES_DUMP=$(ECO2_LAYOUT)/spares_dump.txt \
 	    $(subst -threads $(THREADS),-threads 1,$(PNR)) flow/spares_dump.tcl > $(ECO2_LAYOUT)/spares_dump.log 2>&1 \
 	    || { tail -20 $(ECO2_LAYOUT)/spares_dump.log; exit 1; }
-	python3 flow/check_spares.py --def $(ECO2_FINAL_DEF) --spares $(BUILD)/place/spares.txt \
-	    --scan-map $(BUILD)/place/scan_chains.map --scan-order $(BUILD)/place/scan_chains.order \
-	    --dump $(ECO2_LAYOUT)/spares_dump.txt --settings flow/settings.tcl --used $(ECO2_EDIT)
+	python3 flow/check_spares.py --dump $(ECO2_LAYOUT)/spares_dump.txt --used $(ECO2_EDIT) --spares $(BUILD)/place/spares.txt \
+	    --scan-map $(BUILD)/place/scan_chains.map --scan-order $(BUILD)/place/scan_chains.order --settings flow/settings.tcl
+
+# the spare check on the ECO layout and on broken copies, the seventh with a used input left on its tie
+eco2-check-spares-bad: eco2-check-spares
+	BUILD=$(BUILD) PNR="$(subst -threads $(THREADS),-threads 1,$(PNR))" USED=$(ECO2_EDIT) \
+	    ECO_DB=$(ECO2_LAYOUT)/6_final.odb tests/spares/bad_inputs.sh $(ECO2)/spares-bad
 
 eco2-check-scan: $(ECO2_FINAL_DEF)
 	SIM="$(SIM)" tests/scan/run.sh $(ECO2_LAYOUT)/$(TOP).v $(BUILD)/place/scan_chains.map $(ECO2)/scan
@@ -232,6 +245,14 @@ eco2-modeswitch-timed: eco2-sdf
 	status=0; wait $$ss || status=1; wait $$ff || status=1; \
 	cat $(ECO2)/modeswitch/timed_SS.txt $(ECO2)/modeswitch/timed_FF.txt; exit $$status
 
+# clock arrivals at the port registers of the ECO layout, for the integration notes
+eco2-port-arrivals: $(ECO2_FINAL_DEF) flow/port_arrivals.tcl
+	LAYOUT_DB=$(ECO2_LAYOUT)/6_final.odb SPEF=$(ECO2_LAYOUT)/$(TOP).spef PORT_ARRIVALS=$(ECO2_LAYOUT)/port_arrivals.rst.new \
+	    $(subst -threads $(THREADS),-threads 2,$(PNR)) flow/port_arrivals.tcl > $(ECO2_LAYOUT)/port_arrivals.log 2>&1 \
+	    || { tail -20 $(ECO2_LAYOUT)/port_arrivals.log; exit 1; }
+	mv $(ECO2_LAYOUT)/port_arrivals.rst.new $(ECO2_LAYOUT)/port_arrivals.rst
+	cat $(ECO2_LAYOUT)/port_arrivals.rst
+
 # hand-off views of the ECO layout; the spare map marks each used cell with the change that took it
 eco2-views: $(ECO2)/final/$(TOP).gds
 	mkdir -p $(ECO2)/views
@@ -255,7 +276,7 @@ eco2-check-constraints: $(ECO2_FINAL_DEF)
 
 # The whole sign-off of the ECO layout, recorded in runs/signoff.csv, then the project's own checks
 # on it; the target fails unless sign-off ends in SIGNOFF PASS and every own check passes.
-ECO2_OWN := eco2-check-layout eco2-check-spares eco2-check-scan eco2-netsim eco2-modeswitch eco2-resets eco2-clock-duty \
+ECO2_OWN := eco2-check-layout eco2-check-spares-bad eco2-check-scan eco2-netsim eco2-modeswitch eco2-resets eco2-clock-duty \
             eco2-modeswitch-timed eco2-views-check eco2-equiv
 eco2-signoff: eco2-views $(ECO2_LAYOUT)/clock.txt
 	@mkdir -p $(BUILD)/signoff

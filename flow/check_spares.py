@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Checks the spare cell groups of the routed layout against the spare settings and the route's held M2 tracks."""
 import argparse
+import json
 import math
 import os
 import re
@@ -9,27 +10,19 @@ import traceback
 from array import array
 
 FLOW_DIR = os.path.dirname(os.path.abspath(__file__))
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-MACRO_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_128x64")
 TEST_MUXES = {"hclk": "u_clk_rst/u_hclk_tmux", "clk_core": "u_clk_rst/u_core_tmux"}
 CHAIN_DOMAINS = {"hclk": "hclk", "clk_core": "core"}
 CLOCK_STAGES = ("BUF", "INV", "HB", "CKINV")
 DATA_STAGES = ("BUF", "INV", "HB")
 NOT_LOGIC = ("FILLER", "DECAP", "TAPCELL", "TIEHI", "TIELO")
-ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
-WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+NOT_CORE_LOGIC = ("CORE_SPACER", "CORE_WELLTAP", "CORE_TIEHIGH", "CORE_TIELOW")
+SUPPLIES = ("POWER", "GROUND")
+TIES = ("TIEHI", "TIELO")
 SPARE_NAME = re.compile(r"^(spare_g\d+)_([a-z0-9]+)_(\d+)$")
 
 CENTRE_TOLERANCE = 2.0
 CLOSEST_PITCH = 0.75
 NEIGHBOUR_PITCH = 1.25
-
-
-def default_lefs():
-    lef = os.path.join(PLATFORM, "lef")
-    cells = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-    macros = [f"{name}.lef" for name in MACRO_MASTERS]
-    return [os.path.join(lef, name) for name in ["asap7_tech_1x_201209.lef"] + cells + macros]
 
 
 def plain(name):
@@ -69,12 +62,16 @@ def spare_mix(settings):
     return [(words[index], int(words[index + 1])) for index in range(0, len(words), 2)]
 
 
+def kind_of(master):
+    return master.replace("_ASAP7_75t_R", "").split("x")[0].lower()
+
+
 def expected_cells(group, mix):
     # instance names as the spare stage makes them, one index run per kind
     cells = {}
     kinds = {}
     for master, count in mix:
-        kind = master.replace("_ASAP7_75t_R", "").split("x")[0].lower()
+        kind = kind_of(master)
         for _ in range(count):
             index = kinds.get(kind, 0)
             kinds[kind] = index + 1
@@ -82,255 +79,86 @@ def expected_cells(group, mix):
     return cells
 
 
-# library
+# layout, from the dump of the database
 
-class Macro:
-    def __init__(self, name):
-        self.name = name
-        self.kind = ""
-        self.width = 0.0
-        self.height = 0.0
+class Master:
+    def __init__(self, kind, width, height):
+        self.kind = kind
+        self.width = width
+        self.height = height
         self.pins = {}
 
 
-class Pin:
-    def __init__(self, name):
-        self.name = name
-        self.direction = "INPUT"
-        self.use = "SIGNAL"
-        self.rects = []
-
-
-class Library:
-    def __init__(self):
-        self.units = None
-        self.layers = {}
-        self.vias = {}
-        self.macros = {}
-
-
-def lef_tokens(path):
-    with open(path) as text:
-        source = text.read()
-    return [token for token in re.findall(r'"[^"]*"|#[^\n]*|[^\s;"#]+|;', source) if not token.startswith("#")]
-
-
-def lef_statement(tokens, position):
-    end = tokens.index(";", position)
-    return tokens[position:end], end + 1
-
-
-def lef_skip_block(tokens, position, name):
-    while not (tokens[position] == "END" and tokens[position + 1] == name):
-        position += 1
-    return position + 2
-
-
-def read_lef(paths):
-    library = Library()
-    for path in paths:
-        tokens = lef_tokens(path)
-        position = 0
-        while position < len(tokens):
-            word = tokens[position]
-            if word == "UNITS":
-                end = lef_skip_block(tokens, position, "UNITS")
-                body = tokens[position:end]
-                if "DATABASE" in body:
-                    library.units = int(float(body[body.index("DATABASE") + 2]))
-                position = end
-            elif word == "LAYER":
-                position = read_lef_layer(library, tokens, position + 1)
-            elif word == "VIA":
-                position = read_lef_via(library, tokens, position + 1)
-            elif word == "MACRO":
-                position = read_lef_macro(library, tokens, position + 1)
-            elif word in ("VIARULE", "SITE", "NONDEFAULTRULE"):
-                position = lef_skip_block(tokens, position + 2, tokens[position + 1])
-            elif word in ("PROPERTYDEFINITIONS", "SPACING"):
-                position = lef_skip_block(tokens, position + 1, word)
-            elif word == "END":
-                position += 2
-            else:
-                position = lef_statement(tokens, position)[1]
-    if library.units is None:
-        raise ReadError("no DATABASE MICRONS in the LEF files")
-    return library
-
-
-def read_lef_layer(library, tokens, position):
-    name = tokens[position]
-    layer = {"type": None, "width": None, "spacing": None}
-    position += 1
-    while not (tokens[position] == "END" and tokens[position + 1] == name):
-        statement, position = lef_statement(tokens, position)
-        if statement[0] == "TYPE":
-            layer["type"] = statement[1]
-        elif statement[0] == "WIDTH" and len(statement) == 2:
-            layer["width"] = float(statement[1])
-        elif statement[0] == "SPACING" and len(statement) == 2 and layer["spacing"] is None:
-            layer["spacing"] = float(statement[1])
-    library.layers[name] = layer
-    return position + 2
-
-
-def lef_rect(words):
-    if words[0] == "MASK":
-        words = words[2:]
-    x0, y0, x1, y1 = (float(word) for word in words[:4])
-    return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
-
-
-def lef_polygon(words):
-    if words[0] == "MASK":
-        words = words[2:]
-    xs = [float(word) for word in words[0::2]]
-    ys = [float(word) for word in words[1::2]]
-    return (min(xs), min(ys), max(xs), max(ys))
-
-
-def read_lef_via(library, tokens, position):
-    name = tokens[position]
-    shapes = {}
-    layer = None
-    position += 1
-    if tokens[position].upper() in ("DEFAULT", "GENERATED"):
-        position += 1
-    while not (tokens[position] == "END" and tokens[position + 1] == name):
-        statement, position = lef_statement(tokens, position)
-        if statement[0] == "LAYER":
-            layer = statement[1]
-        elif statement[0] == "RECT":
-            shapes.setdefault(layer, []).append(lef_rect(statement[1:]))
-        elif statement[0] == "POLYGON":
-            shapes.setdefault(layer, []).append(lef_polygon(statement[1:]))
-        elif statement[0] in ("VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN",
-                              "OFFSET", "PATTERN"):
-            raise ReadError(f"LEF via {name} is a generated via, which the checker does not expand")
-    library.vias[name] = shapes
-    return position + 2
-
-
-def read_lef_macro(library, tokens, position):
-    name = tokens[position]
-    macro = Macro(name)
-    position += 1
-    while not (tokens[position] == "END" and tokens[position + 1] == name):
-        word = tokens[position]
-        if word == "PIN":
-            position = read_lef_pin(macro, tokens, position + 1)
-        elif word in ("OBS", "DENSITY"):
-            while tokens[position] != "END":
-                position += 1
-            position += 1
-        else:
-            statement, position = lef_statement(tokens, position)
-            if statement[0] == "CLASS":
-                macro.kind = " ".join(statement[1:])
-            elif statement[0] == "SIZE":
-                macro.width, macro.height = float(statement[1]), float(statement[3])
-    library.macros[name] = macro
-    return position + 2
-
-
-def read_lef_pin(macro, tokens, position):
-    pin = Pin(tokens[position])
-    position += 1
-    while not (tokens[position] == "END" and tokens[position + 1] == pin.name):
-        if tokens[position] == "PORT":
-            position += 1
-            layer = None
-            while tokens[position] != "END":
-                statement, position = lef_statement(tokens, position)
-                if statement[0] == "LAYER":
-                    layer = statement[1]
-                elif statement[0] == "RECT":
-                    pin.rects.append((layer, lef_rect(statement[1:])))
-                elif statement[0] == "POLYGON":
-                    pin.rects.append((layer, lef_polygon(statement[1:])))
-            position += 1
-            continue
-        statement, position = lef_statement(tokens, position)
-        if statement[0] == "DIRECTION":
-            pin.direction = statement[1]
-        elif statement[0] == "USE":
-            pin.use = statement[1]
-    macro.pins[pin.name] = pin
-    return position + 2
-
-
-# layout
-
-def orient_point(orient, x, y):
-    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
-            "FN": (-x, y), "FS": (x, -y), "FW": (-y, -x), "FE": (y, x)}[orient]
-
-
-def orient_rect(orient, rect):
-    x0, y0 = orient_point(orient, rect[0], rect[1])
-    x1, y1 = orient_point(orient, rect[2], rect[3])
-    return (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
-
-
 class Component:
-    __slots__ = ("name", "master", "status", "x", "y", "orient")
+    __slots__ = ("name", "master", "status", "box", "dont_touch")
 
-    def __init__(self, name, master, status, x, y, orient):
+    def __init__(self, name, master, status, box, dont_touch):
         self.name = name
         self.master = master
         self.status = status
-        self.x = x
-        self.y = y
-        self.orient = orient
+        self.box = box
+        self.dont_touch = dont_touch
 
 
 class Layout:
-    def __init__(self, library, record_layers):
-        self.library = library
-        self.record_layers = set(record_layers)
+    def __init__(self):
         self.dbu = None
+        self.m2 = None
+        self.tracks = []
+        self.masters = {}
         self.components = {}
+        self.rects = {}
         self.ports = {}
         self.nets = {}
         self.pin_nets = {}
-        self.wired = {}
-        self.tracks = {}
-        self.vias = {}
-        self.rules = {}
+        self.wired = set()
         self.net_names = []
-        self.shapes = {layer: [array("q") for _ in range(5)] for layer in record_layers}
-        self.faults = []
-        self.routing = False
+        self.net_ids = {}
+        self.shapes = [array("q") for _ in range(5)]
 
-    # geometry of a placed cell, in DEF units
-
-    def cell_box(self, component):
-        macro = self.library.macros[component.master]
-        width, height = self.microns_to_dbu(macro.width), self.microns_to_dbu(macro.height)
-        box = orient_rect(component.orient, (0, 0, width, height))
-        return (component.x, component.y, component.x + box[2] - box[0], component.y + box[3] - box[1])
-
-    def pin_rects(self, component, pin_name):
-        macro = self.library.macros[component.master]
-        width, height = self.microns_to_dbu(macro.width), self.microns_to_dbu(macro.height)
-        box = orient_rect(component.orient, (0, 0, width, height))
-        rects = []
-        for layer, rect in macro.pins[pin_name].rects:
-            placed = orient_rect(component.orient, tuple(self.microns_to_dbu(value) for value in rect))
-            rects.append((layer, (placed[0] - box[0] + component.x, placed[1] - box[1] + component.y,
-                                  placed[2] - box[0] + component.x, placed[3] - box[1] + component.y)))
-        return rects
-
-    def microns_to_dbu(self, value):
-        return int(round(value * self.dbu))
+    def read(self, words):
+        kind, fields = words[0], words[1:]
+        if kind == "inst" and len(fields) == 8:
+            box = tuple(int(value) for value in fields[3:7])
+            self.components[fields[0]] = Component(fields[0], fields[1], fields[2], box, fields[7] == "1")
+        elif kind == "net" and len(fields) % 2 == 0:
+            members = list(zip(fields[2::2], fields[3::2]))
+            self.nets[fields[0]] = members
+            for instance, pin in members:
+                if instance != "PIN":
+                    self.pin_nets[(instance, pin)] = fields[0]
+            if fields[1] == "1":
+                self.wired.add(fields[0])
+        elif kind == "m2" and len(fields) == 5:
+            net = self.net_ids.setdefault(fields[0], len(self.net_names))
+            if net == len(self.net_names):
+                self.net_names.append(fields[0])
+            for column, value in zip(self.shapes, [int(value) for value in fields[1:]] + [net]):
+                column.append(value)
+        elif kind == "rect" and len(fields) == 7:
+            self.rects.setdefault((fields[0], fields[1]), []).append(tuple(int(value) for value in fields[3:]))
+        elif kind == "mterm" and len(fields) == 4:
+            self.masters[fields[0]].pins[fields[1]] = (fields[2], fields[3])
+        elif kind == "master" and len(fields) == 4:
+            self.masters[fields[0]] = Master(fields[1], int(fields[2]), int(fields[3]))
+        elif kind == "port" and len(fields) == 2:
+            self.ports[fields[0]] = fields[1]
+        elif kind == "track" and len(fields) == 5 and fields[:2] == ["M2", "Y"]:
+            self.tracks.append(tuple(int(value) for value in fields[2:]))
+        elif kind == "layer" and len(fields) == 3 and fields[0] == "M2":
+            self.m2 = (int(fields[1]), int(fields[2]))
+        elif kind == "units" and len(fields) == 1:
+            self.dbu = int(fields[0])
+        else:
+            raise ValueError(kind)
 
     def net_of(self, instance, pin):
         return self.pin_nets.get((instance, pin))
 
-    def track_nearest(self, layer, axis, value):
+    def track_nearest(self, value):
         # ties go to the lower track, as the route stage sorts the grid
         best = None
-        for start, count, step in self.tracks.get((layer, axis), []):
+        for start, count, step in self.tracks:
             index = (value - start) // step
             for candidate in (index, index + 1):
                 candidate = min(max(candidate, 0), count - 1)
@@ -340,504 +168,30 @@ class Layout:
                     best = key
         return None if best is None else best[1]
 
-    def record(self, layer, net_id, x0, y0, x1, y1):
-        columns = self.shapes[layer]
-        columns[0].append(x0)
-        columns[1].append(y0)
-        columns[2].append(x1)
-        columns[3].append(y1)
-        columns[4].append(net_id)
 
-    def via_shapes(self, name):
-        if name in self.vias:
-            return self.vias[name]
-        via = self.library.vias.get(name)
-        if via is None:
-            return None
-        shapes = {layer: [tuple(self.microns_to_dbu(value) for value in rect) for rect in rects]
-                  for layer, rects in via.items()}
-        self.vias[name] = shapes
-        return shapes
-
-
-def def_statements(path):
-    """(line number, tokens) for each statement of a DEF file, with END lines as statements of their own"""
-    tokens = []
-    first = 0
+def read_dump(path):
+    layout = Layout()
     with open(path) as text:
         for number, line in enumerate(text, 1):
-            words = re.findall(r'"[^"]*"|[^\s;]+|;', line) if '"' in line or ";" in line else line.split()
-            if not words:
-                continue
-            if not tokens:
-                first = number
-                if words[0] == "END":
-                    yield number, words
-                    continue
-            tokens.extend(words)
-            if words[-1] == ";":
-                yield first, tokens
-                tokens = []
-    if tokens:
-        yield first, tokens + ["<end of file>"]
-
-
-def read_def(path, library, record_layers=("M2",), routing=True):
-    layout = Layout(library, record_layers)
-    layout.routing = routing
-    section = None
-    declared = 0
-    found = 0
-    for line, tokens in def_statements(path):
-        try:
-            keyword = tokens[0]
-            if section is not None:
-                if keyword == "END":
-                    if tokens[1] != section:
-                        raise ReadError(f"END {tokens[1]} inside {section}")
-                    if found != declared:
-                        layout.faults.append(f"DEF {section} declares {declared} items and holds {found}")
-                    section = None
-                    continue
-                if keyword != "-":
-                    raise ReadError(f"unexpected {keyword} in {section}")
-                found += 1
-                reader = SECTION_READERS.get(section)
-                if reader is not None:
-                    reader(layout, tokens)
-                continue
-            if keyword == "UNITS":
-                layout.dbu = int(tokens[3])
-                if layout.dbu != library.units:
-                    raise ReadError(f"DEF units {layout.dbu} differ from the LEF's {library.units}")
-            elif keyword == "TRACKS":
-                read_tracks(layout, tokens)
-            elif keyword in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS",
-                             "REGIONS", "GROUPS", "SCANCHAINS", "FILLS", "STYLES", "SLOTS", "PINPROPERTIES",
-                             "COMPONENTMASKSHIFT"):
-                section = keyword
-                declared = int(tokens[1])
-                found = 0
-            elif keyword == "PROPERTYDEFINITIONS":
-                section = keyword
-                declared = found = 0
-            elif keyword == "END" and tokens[1] == "DESIGN":
-                break
-            elif keyword not in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "DIEAREA", "ROW", "GCELLGRID",
-                                 "HISTORY", "TECHNOLOGY", "NAMESCASESENSITIVE"):
-                raise ReadError(f"unexpected statement {keyword}")
-        except (ReadError, ValueError, IndexError, KeyError) as error:
-            detail = error.args[0] if isinstance(error, ReadError) else f"{type(error).__name__} {error}"
-            layout.faults.append(f"DEF statement at line {line}: {detail}: {' '.join(tokens[:12])}")
-    if section is not None:
-        layout.faults.append(f"DEF ends inside {section}")
-    if layout.dbu is None:
-        layout.faults.append("DEF has no UNITS statement")
+            words = line.split()
+            try:
+                layout.read(words)
+            except (ValueError, IndexError, KeyError):
+                raise ReadError(f"{path} line {number} is not read: {line.strip()[:100]}") from None
+    missing = [name for name, value in (("units", layout.dbu), ("layer M2", layout.m2), ("track", layout.tracks))
+               if not value]
+    if missing:
+        raise ReadError(f"{path} has no {' or '.join(missing)} line")
     return layout
 
 
-def read_tracks(layout, tokens):
-    axis, start, count, step = tokens[1], int(tokens[2]), int(tokens[4]), int(tokens[6])
-    if tokens[3] != "DO" or tokens[5] != "STEP":
-        raise ReadError("unparsed TRACKS")
-    position = 7
-    if tokens[position] == "MASK":
-        position += 2 if tokens[position + 2] != "SAMEMASK" else 3
-    if tokens[position] != "LAYER":
-        raise ReadError("TRACKS without LAYER")
-    for layer in tokens[position + 1:-1]:
-        layout.tracks.setdefault((layer, axis), []).append((start, count, step))
-
-
-def read_def_via(layout, tokens):
-    name = tokens[1]
-    shapes = {}
-    words = split_plus(tokens[2:-1])
-    options = {clause[0]: clause[1:] for clause in words}
-    if "VIARULE" in options:
-        width, height = (int(value) for value in options["CUTSIZE"])
-        bottom, cut, top = options["LAYERS"]
-        space_x, space_y = (int(value) for value in options["CUTSPACING"])
-        bottom_x, bottom_y, top_x, top_y = (int(value) for value in options["ENCLOSURE"])
-        rows, columns = (int(value) for value in options.get("ROWCOL", ["1", "1"]))
-        origin_x, origin_y = (int(value) for value in options.get("ORIGIN", ["0", "0"]))
-        offsets = [int(value) for value in options.get("OFFSET", ["0", "0", "0", "0"])]
-        span_x = columns * width + (columns - 1) * space_x
-        span_y = rows * height + (rows - 1) * space_y
-        for layer, margin_x, margin_y, shift_x, shift_y in ((bottom, bottom_x, bottom_y, offsets[0], offsets[1]),
-                                                              (top, top_x, top_y, offsets[2], offsets[3])):
-            x0 = origin_x + shift_x - span_x // 2 - margin_x
-            y0 = origin_y + shift_y - span_y // 2 - margin_y
-            shapes[layer] = [(x0, y0, x0 + span_x + 2 * margin_x, y0 + span_y + 2 * margin_y)]
-        x0 = origin_x - span_x // 2
-        y0 = origin_y - span_y // 2
-        shapes[cut] = [(x0 + column * (width + space_x), y0 + row * (height + space_y),
-                        x0 + column * (width + space_x) + width, y0 + row * (height + space_y) + height)
-                       for row in range(rows) for column in range(columns)]
-        unknown = set(options) - {"VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN",
-                                  "OFFSET", "PATTERN"}
-    else:
-        for clause in words:
-            if clause[0] not in ("RECT", "POLYGON"):
-                continue
-            body = clause[2:]
-            if body and body[0] == "MASK":
-                body = body[2:]
-            numbers = [int(word) for word in body if word not in ("(", ")")]
-            xs, ys = numbers[0::2], numbers[1::2]
-            shapes.setdefault(clause[1], []).append((min(xs), min(ys), max(xs), max(ys)))
-        unknown = {clause[0] for clause in words} - {"RECT", "POLYGON"}
-    if unknown:
-        raise ReadError(f"via {name} has unknown options {sorted(unknown)}")
-    layout.vias[name] = shapes
-
-
-def split_plus(tokens):
-    clauses = []
-    for token in tokens:
-        if token == "+":
-            clauses.append([])
-        elif clauses:
-            clauses[-1].append(token)
-        else:
-            raise ReadError(f"{token} before the first +")
-    return clauses
-
-
-def read_rule(layout, tokens):
-    widths = {}
-    for clause in split_plus(tokens[2:-1]):
-        if clause[0] == "LAYER":
-            widths[clause[1]] = int(clause[clause.index("WIDTH") + 1])
-    layout.rules[tokens[1]] = widths
-
-
-def read_component(layout, tokens):
-    name, master = tokens[1], tokens[2]
-    if master not in layout.library.macros:
-        raise ReadError(f"component {name} of unknown master {master}")
-    status, x, y, orient = "UNPLACED", 0, 0, "N"
-    for clause in split_plus(tokens[3:-1]):
-        if clause[0] in ("PLACED", "FIXED", "COVER"):
-            if clause[1] != "(" or clause[4] != ")" or clause[5] not in ORIENTS:
-                raise ReadError("unparsed placement")
-            status, x, y, orient = clause[0], int(clause[2]), int(clause[3]), clause[5]
-        elif clause[0] == "UNPLACED":
-            status = "UNPLACED"
-    layout.components[name] = Component(name, master, status, x, y, orient)
-
-
-def read_port(layout, tokens):
-    clauses = split_plus(tokens[2:-1])
-    options = {clause[0]: clause[1:] for clause in clauses}
-    layout.ports[tokens[1]] = (options.get("NET", [None])[0], options.get("DIRECTION", ["INPUT"])[0])
-
-
-def read_connections(layout, tokens, net, position):
-    members = []
-    while tokens[position] == "(":
-        end = tokens.index(")", position)
-        body = tokens[position + 1:end]
-        if len(body) not in (2, 4) or (len(body) == 4 and body[2:] != ["+", "SYNTHESIZED"]):
-            raise ReadError(f"unparsed connection {' '.join(body)}")
-        instance, pin = body[0], body[1]
-        if instance == "PIN":
-            members.append(("PIN", pin))
-        elif instance != "*":
-            if instance not in layout.components:
-                raise ReadError(f"net {net} names unknown component {instance}")
-            members.append((instance, pin))
-            layout.pin_nets[(instance, pin)] = net
-        position = end + 1
-    layout.nets[net] = members
-    return position
-
-
-def read_net(layout, tokens):
-    name = tokens[1]
-    position = read_connections(layout, tokens, name, 2)
-    rule = None
-    wiring = []
-    while tokens[position] != ";":
-        if tokens[position] != "+":
-            raise ReadError(f"unparsed {tokens[position]} in net {name}")
-        keyword = tokens[position + 1]
-        position += 2
-        if keyword in WIRING:
-            start = position
-            while tokens[position] not in ("+", ";"):
-                position += 1
-            wiring.append((start, position))
-        elif keyword == "NONDEFAULTRULE":
-            rule = tokens[position]
-            position += 1
-        elif keyword in ("USE", "SOURCE", "WEIGHT", "XTALK", "PATTERN", "ESTCAP", "FREQUENCY", "ORIGINAL"):
-            position += 1
-        elif keyword == "FIXEDBUMP":
-            pass
-        elif keyword == "PROPERTY":
-            while tokens[position] not in ("+", ";"):
-                position += 1
-        else:
-            raise ReadError(f"net {name} has + {keyword}, which the checker does not read")
-    if not layout.routing or not wiring:
-        return
-    widths = {}
-    if rule is not None:
-        if rule not in layout.rules:
-            raise ReadError(f"net {name} uses undefined rule {rule}")
-        widths = layout.rules[rule]
-    net_id = len(layout.net_names)
-    layout.net_names.append(name)
-    count = 0
-    for start, end in wiring:
-        count += regular_wiring(layout, tokens, start, end, widths, net_id)
-    layout.wired[name] = layout.wired.get(name, 0) + count
-
-
-def layer_width(layout, layer, widths):
-    if layer in widths:
-        return widths[layer]
-    entry = layout.library.layers.get(layer)
-    if entry is None or entry["type"] != "ROUTING" or entry["width"] is None:
-        raise ReadError(f"{layer} is not a routing layer")
-    return layout.microns_to_dbu(entry["width"])
-
-
-def read_point(tokens, position, previous):
-    if tokens[position] != "(":
-        raise ReadError(f"expected a point at {tokens[position]}")
-    end = position + 3
-    if previous is None and "*" in tokens[position + 1:end]:
-        raise ReadError("a path starts with *")
-    x = previous[0] if tokens[position + 1] == "*" else int(tokens[position + 1])
-    y = previous[1] if tokens[position + 2] == "*" else int(tokens[position + 2])
-    extension = None
-    if tokens[end] != ")":
-        extension = int(tokens[end])
-        end += 1
-        if tokens[end] != ")":
-            raise ReadError("unparsed point")
-    return (x, y), extension, end + 1
-
-
-def segment_rect(start, end, half_width, start_extension, end_extension):
-    (x0, y0), (x1, y1) = start, end
-    if y0 == y1:
-        if x1 < x0:
-            x0, x1, start_extension, end_extension = x1, x0, end_extension, start_extension
-        return (x0 - start_extension, y0 - half_width, x1 + end_extension, y0 + half_width)
-    if x0 == x1:
-        if y1 < y0:
-            y0, y1, start_extension, end_extension = y1, y0, end_extension, start_extension
-        return (x0 - half_width, y0 - start_extension, x0 + half_width, y1 + end_extension)
-    raise ReadError(f"diagonal segment {start} {end}")
-
-
-def place_via(layout, name, orient, point, net_id):
-    shapes = layout.via_shapes(name)
-    if shapes is None:
-        raise ReadError(f"unknown via {name}")
-    for layer, rects in shapes.items():
-        for rect in rects:
-            if orient != "N":
-                rect = orient_rect(orient, rect)
-            if layer in layout.record_layers:
-                layout.record(layer, net_id, rect[0] + point[0], rect[1] + point[1],
-                              rect[2] + point[0], rect[3] + point[1])
-    return shapes
-
-
-def other_layer(layout, shapes, layer, name):
-    metals = [via_layer for via_layer in shapes if layout.library.layers.get(via_layer, {}).get("type") == "ROUTING"]
-    if layer not in metals or len(metals) != 2:
-        raise ReadError(f"via {name} does not join {layer} to another metal")
-    return metals[1] if metals[0] == layer else metals[0]
-
-
-def regular_wiring(layout, tokens, position, end, widths, net_id):
-    count = 0
-    while position < end:
-        layer = tokens[position]
-        rule = widths
-        position += 1
-        if tokens[position] == "TAPER":
-            rule = {}
-            position += 1
-        elif tokens[position] == "TAPERRULE":
-            raise ReadError("TAPERRULE wiring is not read")
-        if tokens[position] == "STYLE":
-            raise ReadError("STYLE wiring is not read")
-        point, extension, position = read_point(tokens, position, None)
-        half = layer_width(layout, layer, rule) // 2
-        extension = half if extension is None else extension
-        while position < end and tokens[position] != "NEW":
-            word = tokens[position]
-            if word == "MASK":
-                position += 2
-            elif word == "(":
-                following, next_extension, position = read_point(tokens, position, point)
-                next_extension = half if next_extension is None else next_extension
-                rect = segment_rect(point, following, half, extension, next_extension)
-                if layer in layout.record_layers:
-                    layout.record(layer, net_id, *rect)
-                point, extension = following, next_extension
-                count += 1
-            elif word == "RECT":
-                if tokens[position + 1] != "(" or tokens[position + 6] != ")":
-                    raise ReadError("unparsed RECT")
-                x0, y0, x1, y1 = (int(value) for value in tokens[position + 2:position + 6])
-                if layer in layout.record_layers:
-                    layout.record(layer, net_id, point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1)
-                position += 7
-                count += 1
-            elif word == "VIRTUAL":
-                point, _, position = read_point(tokens, position + 1, point)
-                extension = half
-            else:
-                orient = "N"
-                position += 1
-                if position < end and tokens[position] in ORIENTS:
-                    orient = tokens[position]
-                    position += 1
-                shapes = place_via(layout, word, orient, point, net_id)
-                layer = other_layer(layout, shapes, layer, word)
-                half = layer_width(layout, layer, rule) // 2
-                extension = half
-                count += 1
-        if position < end:
-            position += 1
-    return count
-
-
-def read_special_net(layout, tokens):
-    name = tokens[1]
-    position = read_connections(layout, tokens, name, 2)
-    if not layout.routing:
-        return
-    net_id = len(layout.net_names)
-    layout.net_names.append(name)
-    count = 0
-    while tokens[position] != ";":
-        if tokens[position] != "+":
-            raise ReadError(f"unparsed {tokens[position]} in special net {name}")
-        keyword = tokens[position + 1]
-        position += 2
-        if keyword in WIRING or keyword == "SHIELD":
-            if keyword == "SHIELD":
-                position += 1
-            added, position = special_wiring(layout, tokens, position, net_id)
-            count += added
-        elif keyword in ("RECT", "POLYGON"):
-            layer = tokens[position]
-            position += 1
-            if tokens[position] == "+":
-                raise ReadError(f"masked {keyword} is not read")
-            xs, ys = [], []
-            while tokens[position] == "(":
-                point, extension, position = read_point(tokens, position, None)
-                if extension is not None:
-                    raise ReadError(f"unparsed {keyword} point")
-                xs.append(point[0])
-                ys.append(point[1])
-            if len(xs) < 2 or (keyword == "RECT" and len(xs) != 2):
-                raise ReadError(f"unparsed {keyword}")
-            if layer in layout.record_layers:
-                layout.record(layer, net_id, min(xs), min(ys), max(xs), max(ys))
-            count += 1
-        elif keyword == "VIA":
-            via = tokens[position]
-            position += 1
-            orient = "N"
-            if tokens[position] in ORIENTS:
-                orient = tokens[position]
-                position += 1
-            while tokens[position] == "(":
-                point, _, position = read_point(tokens, position, None)
-                place_via(layout, via, orient, point, net_id)
-                count += 1
-        elif keyword in ("USE", "SOURCE", "WEIGHT", "PATTERN", "ESTCAP", "ORIGINAL", "VOLTAGE"):
-            position += 1
-        elif keyword == "FIXEDBUMP":
-            pass
-        elif keyword == "PROPERTY":
-            while tokens[position] not in ("+", ";"):
-                position += 1
-        else:
-            raise ReadError(f"special net {name} has + {keyword}, which the checker does not read")
-    layout.wired[name] = layout.wired.get(name, 0) + count
-
-
-def special_wiring(layout, tokens, position, net_id):
-    # Special paths end at their points unless an extension is given, which is how the database
-    # reads and writes them (the rails stop at the row ends).
-    count = 0
-    while True:
-        layer = tokens[position]
-        if layout.library.layers.get(layer, {}).get("type") != "ROUTING":
-            raise ReadError(f"{layer} is not a routing layer")
-        width = int(tokens[position + 1])
-        half = width // 2
-        position += 2
-        while tokens[position] == "+" and tokens[position + 1] in ("SHAPE", "MASK", "STYLE"):
-            if tokens[position + 1] == "STYLE":
-                raise ReadError("STYLE wiring is not read")
-            position += 3
-        point, extension, position = read_point(tokens, position, None)
-        extension = extension or 0
-        while True:
-            word = tokens[position]
-            if word == "(":
-                following, next_extension, position = read_point(tokens, position, point)
-                next_extension = next_extension or 0
-                rect = segment_rect(point, following, half, extension, next_extension)
-                if layer in layout.record_layers:
-                    layout.record(layer, net_id, *rect)
-                point, extension = following, next_extension
-                count += 1
-            elif word == "MASK":
-                position += 2
-            elif word in ("NEW", "+", ";"):
-                break
-            else:
-                orient = "N"
-                position += 1
-                if tokens[position] in ORIENTS:
-                    orient = tokens[position]
-                    position += 1
-                columns, rows, step_x, step_y = 1, 1, 0, 0
-                if tokens[position] == "DO":
-                    if tokens[position + 2] != "BY" or tokens[position + 4] != "STEP":
-                        raise ReadError("unparsed via array")
-                    columns, rows = int(tokens[position + 1]), int(tokens[position + 3])
-                    step_x, step_y = int(tokens[position + 5]), int(tokens[position + 6])
-                    position += 7
-                    if columns < 1 or rows < 1:
-                        raise ReadError("empty via array")
-                for column in range(columns):
-                    for row in range(rows):
-                        shapes = place_via(layout, word, orient, (point[0] + column * step_x, point[1] + row * step_y),
-                                           net_id)
-                        count += 1
-                layer = other_layer(layout, shapes, layer, word)
-        if tokens[position] != "NEW":
-            return count, position
-        position += 1
-
-
-SECTION_READERS = {"VIAS": read_def_via, "NONDEFAULTRULES": read_rule, "COMPONENTS": read_component,
-                   "PINS": read_port, "SPECIALNETS": read_special_net, "NETS": read_net}
-
-
-# checks
-
 class Check:
-    def __init__(self, layout, settings, groups, chains, dump):
+    def __init__(self, layout, settings, groups, chains, used):
         self.layout = layout
         self.settings = settings
         self.groups = groups
         self.chains = chains
-        self.dump = dump
+        self.used = used
         self.faults = []
         self.summaries = []
         self.members = {}
@@ -855,7 +209,7 @@ class Check:
         self.summaries.append(f"{item}: {message}")
 
     def macro(self, component):
-        return self.layout.library.macros[component.master]
+        return self.layout.masters[component.master]
 
     def microns(self, value):
         return value / self.layout.dbu
@@ -863,6 +217,11 @@ class Check:
     def spares(self):
         for group in self.groups:
             for component in sorted(self.members.get(group, []), key=lambda item: item.name):
+                yield group, component
+
+    def free(self):
+        for group, component in self.spares():
+            if component.name not in self.used:
                 yield group, component
 
     def registers(self):
@@ -874,9 +233,9 @@ class Check:
         drivers = []
         for instance, pin in self.layout.nets.get(net, []):
             if instance == "PIN":
-                if self.layout.ports.get(pin, (None, "INPUT"))[1] == "INPUT":
+                if self.layout.ports.get(pin, "INPUT") == "INPUT":
                     drivers.append((instance, pin))
-            elif self.macro(self.layout.components[instance]).pins[pin].direction in ("OUTPUT", "INOUT"):
+            elif self.macro(self.layout.components[instance]).pins[pin][0] in ("OUTPUT", "INOUT"):
                 drivers.append((instance, pin))
         return drivers
 
@@ -893,8 +252,8 @@ class Check:
             master = self.layout.components[instance].master
             if not master.startswith(stages):
                 return instance, pin, passed, None
-            inputs = [name for name, port in self.macro(self.layout.components[instance]).pins.items()
-                      if port.direction == "INPUT" and port.use not in ("POWER", "GROUND")]
+            inputs = [name for name, (direction, use) in self.macro(self.layout.components[instance]).pins.items()
+                      if direction == "INPUT" and use not in SUPPLIES]
             if len(inputs) != 1:
                 return instance, pin, passed, f"{instance} ({master}) has {len(inputs)} inputs"
             passed.append(instance)
@@ -907,7 +266,7 @@ class Check:
         return sum(1 for instance in passed if "INV" in self.layout.components[instance].master)
 
     def centre(self, components):
-        boxes = [self.layout.cell_box(component) for component in components]
+        boxes = [component.box for component in components]
         return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2 / self.layout.dbu,
                 (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2 / self.layout.dbu)
 
@@ -917,8 +276,8 @@ class Check:
         mix = spare_mix(self.settings)
         size = sum(count for _, count in mix)
         for master, _ in mix:
-            if master not in self.layout.library.macros:
-                self.fail("count", f"spare_mix names {master}, which no LEF holds")
+            if master not in self.layout.masters:
+                self.fail("count", f"spare_mix names {master}, which no library of the database holds")
             if not master.endswith("_ASAP7_75t_R"):
                 self.fail("count", f"spare_mix names {master}, which is not RVT")
         for group in sorted(set(self.members) - set(self.groups)):
@@ -939,7 +298,7 @@ class Check:
                     self.fail("count", f"{name} is {present[name].master}, spare_mix has {expected[name]}")
             for component in present.values():
                 macro = self.macro(component)
-                area += macro.width * macro.height
+                area += self.microns(macro.width) * self.microns(macro.height)
                 cells += 1
         hclk = sum(1 for group in self.groups.values() if group[2] == "hclk")
         wanted = int(self.settings.get("spare_hclk_groups", -1))
@@ -999,14 +358,12 @@ class Check:
         distances_four = []
         count = 0
         for name, component in self.layout.components.items():
-            if component.status == "UNPLACED" or SPARE_NAME.match(name):
+            if component.status in ("NONE", "UNPLACED") or SPARE_NAME.match(name):
                 continue
-            kind = self.macro(component).kind.split()
-            if kind[:1] != ["CORE"] or kind[1:2] in (["SPACER"], ["WELLTAP"], ["TIEHIGH"], ["TIELOW"]):
+            kind = self.macro(component).kind
+            if not kind.startswith("CORE") or kind in NOT_CORE_LOGIC or component.master.startswith(NOT_LOGIC):
                 continue
-            if component.master.startswith(NOT_LOGIC):
-                continue
-            box = self.layout.cell_box(component)
+            box = component.box
             x = (box[0] + box[2]) / 2 / self.layout.dbu
             y = (box[1] + box[3]) / 2 / self.layout.dbu
             squares = sorted((x - cx) ** 2 + (y - cy) ** 2 for cx, cy in centres)
@@ -1062,21 +419,21 @@ class Check:
                         self.fail("ties", f"{net} reaches {plain(instance)} {member_pin} outside its group")
         # kinds listed in spare_high_kinds take the group's TIEHI, the rest its TIELO
         high_kinds = set(self.settings.get("spare_high_kinds", []))
-        for group, component in self.spares():
+        for group, component in self.free():
             kind = SPARE_NAME.match(component.name).group(2)
             tie = f"{group}_hi" if kind in high_kinds else f"{group}_lo"
             register = component.master.startswith("SDF")
-            for name, pin in self.macro(component).pins.items():
-                if pin.use in ("POWER", "GROUND"):
+            for name, (direction, use) in self.macro(component).pins.items():
+                if use in SUPPLIES:
                     continue
                 net = self.layout.net_of(component.name, name)
-                if pin.direction == "INPUT":
+                if direction == "INPUT":
                     if register and name != "D":
                         continue
                     inputs += 1
                     if net != tie:
                         self.fail("ties", f"{component.name} {name} is on {net or 'no net'}, not {tie}")
-                elif component.master.startswith(("TIEHI", "TIELO")) or (register and name == "QN"):
+                elif component.master.startswith(TIES) or (register and name == "QN"):
                     continue
                 elif net is not None:
                     self.fail("ties", f"output {component.name} {name} is on net {net}")
@@ -1089,31 +446,26 @@ class Check:
     # dont_touch
 
     def dont_touch(self):
-        if self.dump is None:
-            self.fail("dont_touch", "no dump of the database was given")
-            return
-        spares = {component.name: component for _, component in self.spares()}
         statuses = {}
         registers = 0
-        for name in sorted(set(spares) - set(self.dump)):
-            self.fail("dont_touch", f"{name} is missing from the dump")
-        for name in sorted(set(self.dump) - set(spares)):
-            self.fail("dont_touch", f"the dump has {name}, which the layout's spare groups do not")
-        for name in sorted(set(spares) & set(self.dump)):
-            master, flag, status = self.dump[name]
-            statuses[status] = statuses.get(status, 0) + 1
-            if master != spares[name].master:
-                self.fail("dont_touch", f"{name} is {master} in the dump and {spares[name].master} in the DEF")
-            if flag != "1":
+        used = 0
+        for _, component in self.spares():
+            name = component.name
+            statuses[component.status] = statuses.get(component.status, 0) + 1
+            # the ECO's final stage gives dont_touch back to the free spares only
+            if name in self.used:
+                used += 1
+            elif not component.dont_touch:
                 self.fail("dont_touch", f"{name} is not dont_touch in the database")
-            elif master.startswith("SDF"):
+            elif component.master.startswith("SDF"):
                 registers += 1
-            if status not in ("FIRM", "FIXED", "LOCKED") or spares[name].status != "FIXED":
-                self.fail("dont_touch", f"{name} is {status} in the database and {spares[name].status} in the DEF, "
-                                        f"so a later legalization can move it")
+            if component.status not in ("FIRM", "FIXED", "LOCKED"):
+                self.fail("dont_touch", f"{name} is {component.status} in the database, so a later legalization "
+                                        f"can move it")
         text = ", ".join(f"{count} {status}" for status, count in sorted(statuses.items()))
-        self.report("dont_touch", f"{len(self.dump)} spare cells in the dump, registers dont_touch {registers}, "
-                                  f"placement {text or 'none'}")
+        held = f", {used} used cells without the need" if self.used else ""
+        self.report("dont_touch", f"{sum(statuses.values())} spare cells in the dump, registers dont_touch "
+                                  f"{registers}{held}, placement {text or 'none'}")
 
     # clock
 
@@ -1204,35 +556,34 @@ class Check:
 
     def pin_access(self):
         layout = self.layout
-        landing = layout.microns_to_dbu(float(self.settings["spare_landing"]))
-        m2 = layout.library.layers["M2"]
-        half_width = layout.microns_to_dbu(m2["width"]) // 2
-        spacing = layout.microns_to_dbu(m2["spacing"])
+        landing = round(float(self.settings["spare_landing"]) * layout.dbu)
+        half_width = layout.m2[0] // 2
+        spacing = layout.m2[1]
         landings = []
         connected = 0
         routed = 0
         single = 0
-        for group, component in self.spares():
-            for name, pin in self.macro(component).pins.items():
-                if pin.use in ("POWER", "GROUND"):
+        for group, component in self.free():
+            for name, (direction, use) in self.macro(component).pins.items():
+                if use in SUPPLIES:
                     continue
                 net = layout.net_of(component.name, name)
                 if net is not None:
                     connected += 1
                     if len(layout.nets[net]) < 2:
                         single += 1
-                    elif layout.wired.get(net):
+                    elif net in layout.wired:
                         routed += 1
                     else:
                         self.fail("pin access", f"net {net} of {component.name} {name} has no wiring")
                     continue
-                if pin.direction != "OUTPUT":
+                if direction != "OUTPUT":
                     continue
                 bar = None
-                for _, rect in layout.pin_rects(component, name):
+                for rect in layout.rects.get((component.name, name), []):
                     if bar is None or rect[3] - rect[1] > bar[3] - bar[1]:
                         bar = rect
-                track = None if bar is None else layout.track_nearest("M2", "Y", (bar[1] + bar[3]) // 2)
+                track = None if bar is None else layout.track_nearest((bar[1] + bar[3]) // 2)
                 if track is None:
                     self.fail("pin access", f"{component.name} {name} has no M1 bar or no M2 track")
                     continue
@@ -1249,7 +600,7 @@ class Check:
                 for by in range(box[1] // size, box[3] // size + 1):
                     buckets.setdefault((bx, by), []).append(index)
         blocked = {}
-        x0s, y0s, x1s, y1s, nets = layout.shapes["M2"]
+        x0s, y0s, x1s, y1s, nets = layout.shapes
         limit = spacing * spacing
         for shape in range(len(x0s)):
             x0, y0, x1, y1 = x0s[shape], y0s[shape], x1s[shape], y1s[shape]
@@ -1279,7 +630,73 @@ class Check:
                                   f"{len(x0s)} M2 shapes read")
 
 
-# inputs beside the DEF
+    # used spares
+
+    def used_spares(self):
+        spares = {component.name: (group, component) for group, component in self.spares()}
+        ties = {f"{group}_{side}" for group in self.groups for side in ("lo", "hi")}
+        groups = set()
+        registers = 0
+        inputs = 0
+        outputs = 0
+        for name, node in sorted(self.used.items()):
+            if name not in spares:
+                self.fail("used", f"{name} of the edit is no spare cell of a listed group")
+                continue
+            group, component = spares[name]
+            groups.add(group)
+            kind = SPARE_NAME.match(name).group(2)
+            if node["kind"] != kind or component.master.startswith(TIES):
+                self.fail("used", f"{name} ({component.master}) is used as {node['kind']}")
+                continue
+            register = component.master.startswith("SDF")
+            registers += register
+            pins = self.macro(component).pins
+            for pin in sorted(set(node["pins"]) - set(pins)):
+                self.fail("used", f"the edit names pin {pin} of {name}, which {component.master} lacks")
+            for pin, (direction, use) in pins.items():
+                net = self.layout.net_of(name, pin)
+                if use in SUPPLIES:
+                    continue
+                # a used register keeps its clock and scan pins, which the clock and chain items judge
+                if direction == "INPUT" and not (register and pin != "D"):
+                    if net is None or net in ties or any(self.layout.components[instance].master.startswith(TIES)
+                                                         for instance, _ in self.driver(net) if instance != "PIN"):
+                        self.fail("used", f"{name} {pin} is left on {net or 'no net'}")
+                    else:
+                        inputs += 1
+                elif direction == "OUTPUT":
+                    if not self.loads(net, name):
+                        self.fail("used", f"output {name} {pin} is on {net or 'no net'} without a load")
+                    else:
+                        outputs += 1
+                wanted = node["pins"].get(pin)
+                if wanted is not None and plain(net or "no net") != plain(wanted):
+                    self.fail("used", f"{name} {pin} is on {net or 'no net'}, the edit has {wanted}")
+        self.report("used", f"{len(self.used)} spare cells of the edit ({registers} registers) in "
+                            f"{' '.join(sorted(groups)) or 'no group'}, {inputs} inputs on signal nets, {outputs} "
+                            f"outputs with loads")
+
+    def loads(self, net, instance):
+        loads = []
+        for member, pin in self.layout.nets.get(net, []):
+            if member == "PIN":
+                if self.layout.ports.get(pin) == "OUTPUT":
+                    loads.append((member, pin))
+            elif member != instance and self.macro(self.layout.components[member]).pins[pin][0] == "INPUT":
+                loads.append((member, pin))
+        return loads
+
+    def free_counts(self):
+        counts = {kind_of(master): 0 for master, _ in spare_mix(self.settings) if not master.startswith(TIES)}
+        for _, component in self.free():
+            kind = SPARE_NAME.match(component.name).group(2)
+            if kind in counts:
+                counts[kind] += 1
+        return counts
+
+
+# inputs beside the layout
 
 def read_groups(path):
     groups = {}
@@ -1322,43 +739,39 @@ def read_chains(map_path, order_path):
     return order, domains
 
 
-def read_dump(path):
-    dump = {}
+def read_used(path):
     with open(path) as text:
-        for number, line in enumerate(text, 1):
-            words = line.split()
-            if len(words) != 4:
-                raise ReadError(f"{path} line {number} is not 'instance master dont_touch status'")
-            dump[words[0]] = tuple(words[1:])
-    return dump
+        nodes = json.load(text)["nodes"]
+    used = {}
+    for node in nodes.values():
+        if node["spare"] in used:
+            raise ReadError(f"{path} uses {node['spare']} twice")
+        used[node["spare"]] = node
+    return used
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--spares", required=True)
     parser.add_argument("--scan-map", required=True)
     parser.add_argument("--scan-order", required=True)
     parser.add_argument("--dump", required=True)
     parser.add_argument("--settings", default=os.path.join(FLOW_DIR, "settings.tcl"))
-    parser.add_argument("--lef", action="append")
-    parser.add_argument("--landings", help="also write the open outputs' M2 landings here, in DEF units")
+    parser.add_argument("--landings", help="also write the open outputs' M2 landings here, in database units")
+    parser.add_argument("--used", help="the ECO's edit, whose spares are judged as connected cells")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
-    library = read_lef(arguments.lef or default_lefs())
     groups = read_groups(arguments.spares)
     chains = read_chains(arguments.scan_map, arguments.scan_order)
-    dump = read_dump(arguments.dump)
-    layout = read_def(arguments.layout, library)
-    check = Check(layout, settings, groups, chains, dump)
-    for fault in layout.faults:
-        check.fail("read", fault)
-    check.report("read", f"{len(layout.components)} components, {len(layout.nets)} nets, "
-                         f"{sum(1 for count in layout.wired.values() if count)} with wiring, {len(layout.faults)} "
-                         f"statements unread")
-    for item in (check.count, check.spacing, check.reach, check.ties, check.dont_touch, check.clock, check.chain,
-                 check.pin_access):
+    used = read_used(arguments.used) if arguments.used else {}
+    layout = read_dump(arguments.dump)
+    check = Check(layout, settings, groups, chains, used)
+    check.report("read", f"{len(layout.components)} components, {len(layout.nets)} nets, {len(layout.wired)} with "
+                         f"wiring")
+    items = [check.count, check.spacing, check.reach, check.ties, check.dont_touch, check.clock, check.chain,
+             check.pin_access]
+    for item in items + ([check.used_spares] if used else []):
         item()
 
     if arguments.landings:
@@ -1379,8 +792,12 @@ def main():
     if check.faults:
         print(f"check_spares: {len(check.faults)} fault{'' if len(check.faults) == 1 else 's'}")
         return 1
+    free = ""
+    if used:
+        counts = check.free_counts()
+        free = f", {sum(counts.values())} free: " + " ".join(f"{kind} {count}" for kind, count in counts.items())
     print(f"check_spares: pass ({len(groups)} groups, {sum(len(cells) for cells in check.members.values())} cells, "
-          f"{len(check.landings)} landings clear)")
+          f"{len(check.landings)} landings clear{free})")
     return 0
 
 

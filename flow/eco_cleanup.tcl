@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set block [ord::get_db_block]
 set names [split [string trim [read [open $::env(VIOLATION_NETS)]]] \n]
+source flow/eco_landings.tcl
 global_route -start_incremental
 foreach name $names {
     set net [$block findNet $name]
@@ -16,6 +17,7 @@ foreach name $names {
 }
 global_route -end_incremental
 detailed_route -output_drc $build/drc_cleanup.rpt -verbose 1
+foreach hold $landing_holds { odb::dbObstruction_destroy $hold }
 drt::check_drc -output_file $build/drc_cleanup_check.rpt
 set report [open $build/drc_cleanup_check.rpt]
 puts "eco cleanup: [llength $names] nets routed again, [regexp -all -line {^\s*violation type} [read $report]] routing violations"

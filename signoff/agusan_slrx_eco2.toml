@@ -130,3 +130,7 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 49
