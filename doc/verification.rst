@@ -6,7 +6,90 @@ top-level testbench and the reference model, which sign-off runs on the RTL
 and on the netlists, and by the project's own runs: unit benches, scan
 shift, four-state and mode-switch runs on the final netlist, the timed
 mode-switch run, the clock duty report, the reset sweep and the
-equivalence proof. This page covers the resets and the clock phases.
+equivalence proof. This page gives the commands and what CI runs, then
+covers the resets and the clock phases.
+
+Commands
+--------
+
+Every build target writes under build/, which may be a link to a cache
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make test``
+     - lock, design, testbench, coverage and mutants by sign-off; model
+       self-test; cases against the generator; unit benches
+   * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``eco``, ``leakage``, ``final``
+     - the flow, one database per stage, under build/; placement inserts the
+       spare groups, and the eco stage is the repair on extracted parasitics
+   * - ``make check``, ``make check-layout``
+     - floorplan targets on the placed layout; outline, utilization, pins
+       (north pins at release 1.3's places), macros, SLVT share, skew,
+       insertion, router violations and slack on the final layout
+   * - ``make check-spares``, ``make check-spares-bad``
+     - the spare groups on the final layout: count, cell mix, spacing, reach,
+       ties, dont_touch, clock leaf, scan chain and pin access; the same check
+       on six broken copies, each of which must fail
+   * - ``make check-constraints``, ``make check-constraints-final``
+     - each mode's constraints in the flow's own timer, on the placed layout
+       and on the final layout with its SPEF; fails on a name or pattern that
+       matches nothing, an unconstrained or untimed endpoint, an input without
+       a bound, or an exception that matches no path in any mode
+   * - ``make early``
+     - the early sign-off run on the placed DEF
+   * - ``make check-scan``, ``netsim``, ``modeswitch``, ``final-sims``
+     - scan shift, four-state run after reset and rate switches, on the placed
+       (and synthesized) and on the final netlist
+   * - ``make equiv``, ``make equiv-early``
+     - the final netlist against the RTL; the synthesized and placed netlists
+   * - ``make views``
+     - hand-off views under build/views: GDS, DEF, LEF, Liberty for each mode
+       and corner, netlist, SPEF, SDC and the spare map
+   * - ``make signoff-layout``
+     - sign-off's layout and timing checks on the final layout (in CI without
+       constrained, exceptions and sdc, which ``make signoff`` runs)
+   * - ``make signoff``
+     - the layout, its views, the whole sign-off of
+       ``signoff/agusan_slrx.toml`` with ``--record``, then the own checks
+       (check-layout, check-spares, scan shift, netlist and mode-switch runs,
+       reset sweep, clock duty, timed mode switch, views-check, equivalence);
+       fails unless SIGNOFF PASS and every own check passes
+   * - ``make resets``, ``make resets-final``
+     - 100 ns reset pulses in every cycle of the commit, store and rate
+       handshakes, on the RTL and on the final netlist
+   * - ``make clock-duty``, ``make modeswitch-timed``
+     - clk_core's phases from static timing of the final layout, and the rate
+       switches simulated with its delays (SDF at SS and FF)
+   * - ``make views-check``
+     - every hand-off view read back with OpenROAD, OpenSTA and KLayout, the
+       routed database with the place-and-route tool, and each Liberty model
+       compared with the block's own port timing
+   * - ``make power-modes``, ``make power-idle``
+     - power of the signed-off layout in FAST and SLOW at SS and TT on the
+       workload's activity, split by unit, clock network and register group;
+       sign-off's power on the idle window at the workload's end
+   * - ``make pin-tables-check``
+     - the interface specification's pin tables against the pin script and,
+       with PINS_DEF, a DEF
+   * - ``make ci``
+     - what CI runs, described below
+
+CI (``.ci/run``, which installs pytest and runs ``make ci``) runs in two
+lanes. The flow builds the final layout on eight threads and then proves
+its netlist (``equiv``). Beside it, on the remaining cores, run
+sign-off's lock, design, bench, coverage and mutants, the placed layout's
+checks with ``check-constraints`` and early sign-off, then
+``check-layout``, ``check-spares-bad``, ``check-constraints-final`` and the
+final-netlist runs next to ``signoff-layout`` on placement, macros, grid,
+routing and slack, and last the pin tables against the final DEF. The
+three mode audits behind constrained, exceptions and sdc run in
+``make signoff`` only, and the constraint gates read every mode's
+constraints on the placed and final layouts in seconds (runs record
+Constraint gates).
 
 Resets
 ------

@@ -172,6 +172,35 @@ baseline record.
      - 125.9
      - 46.5
 
+Clock arrivals at the port registers, mean over the registers of each port group, on sign-off's
+own extraction in ``signoff-cd1392a``, with 22.0 ps of skew and 375.4 ps and 364.9 ps of
+insertion. The registers of each port group lay within 21.7 ps of its mean arrival (sign-off's
+port skew), inside the 30 ps that sign-off allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock at the port registers
+     - SS
+     - TT
+     - FF
+   * - clk_core in FAST, from clk_fast
+     - 332 ps
+     - 259 ps
+     - 221 ps
+   * - clk_core in SLOW, from clk_slow
+     - 322 ps
+     - 248 ps
+     - 210 ps
+   * - hclk
+     - 177 ps
+     - 135 ps
+     - 112 ps
+   * - scan_clk in SHIFT
+     - 355 ps
+     - 270 ps
+     - 224 ps
+
 Own checks
 ----------
 

@@ -69,3 +69,11 @@ clone of a25e7d4 no longer passes it, because the
 specification's lock now holds the RTL and cases with the class override,
 which release 2.0 carries in its sources and release 1.3 only in its patch.
 The layout, its records and these draws do not depend on the lock.
+
+Figures of the targets not given above, from ``signoff-a25e7d4`` and its
+own checks: sign-off power 63.33 mW in the fast mode at SS (macros 36.2,
+sequential 11.0, combinational 10.8, clock 5.3, leakage 4.3 mW); the bench
+span of 5,088 REs in 5,087 cycles (1.000 RE per lane per cycle) and 28
+cycles of latency; no unknown control output after reset in 95,829 and
+44,705 samples, and 72,804 and 172,876 in the ahb and patterns runs; every
+hand-off view read back and agreeing within 1.5 ps.

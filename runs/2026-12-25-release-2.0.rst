@@ -7,7 +7,9 @@ override in the RTL, a new base layout on release 1.3's outline, pins and
 pin order, and 116 spare groups (spares record). The commits after 4bdfdb7
 add the layout picture's spare overlay, the bus unit bench's read-back of
 CLASS and FORCE, documents and records; none of them changes a file that
-the flow reads before the GDS.
+the flow reads before the GDS. Release 1.3's ECO is retired from the
+build. The ECO scripts in flow/ stay, made general, with a spare mode for
+the next change.
 
 Runs
 ----
@@ -189,6 +191,49 @@ release 1.3's final DEF::
     ok    SLVT 10673 of 122537 logic cells, 8.7% (at most 28%), LVT 32666, RVT 79198
     check_floorplan: 0 failed, 0 open and pending
     check-layout: north pins at the released places
+
+Other figures of the targets
+----------------------------
+
+From sign-off's report of ``signoff-4bdfdb7`` and the own checks of the
+same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+   * - sign-off power, fast mode at SS
+     - 63.43 mW: macros 36.2, sequential 11.0, combinational 11.4, clock
+       4.9, leakage 4.3 mW (the memories' part an estimate)
+   * - static drop at SS
+     - 0.88% on VDD (5.51 mV) and on VSS (5.55 mV)
+   * - bench span of 5,088 REs, latency
+     - 5,087 cycles (1.000 RE per lane per cycle), 28 cycles
+   * - coverage, lines and branches
+     - 99.03% and 97.55%
+   * - mutants caught
+     - 28 of 30 and 18 of 20, the same four survivors as release 1.3
+   * - mode-switch run on the final netlist, zero delay
+     - 8 rate switches, every clk_core phase at least 476 ps, LLRs
+       bit-exact
+   * - router violations
+     - 0 (``make check-layout``)
+
+Port arrivals
+-------------
+
+``arrivals-4bdfdb7``: ``flow/port_arrivals.tcl`` (target
+``port-arrivals``) on the routed database and SPEF of this layout,
+both equal to those of the clean clone, with two threads. It took 95 s
+and 12.1 GB at its peak, and wrote the table of clock arrivals at the port
+registers that the integration notes include. The mean clk_core arrival
+over all registers in the fast mode at SS is 311.0 ps on the flow's
+parasitics, and 316.0 ps in sign-off's report on its own extraction.
+Sign-off's port skew on this layout puts every port register within
+9.5 ps (SS) to 14.6 ps (FF) of the clk_core mean in the fast and slow
+modes, within 4.4 ps of the hclk mean, and within 29.5 ps of the scan_clk
+mean in the shift mode.
 
 Release run and DRC draws
 -------------------------

@@ -144,3 +144,10 @@ rows higher and the mux's flip-flops 9 um nearer the NAND gate, which
 changes the rise and fall of the last net. Holding those cells at release
 1.3's places (20e) recovered 0.29 ps there and cost 2.3 ps at the
 registers, so it was not taken, and the mux output miss stays listed.
+
+Not checked
+-----------
+
+The spare mode of the ECO scripts (``flow/eco_spares.py``) has been run on
+a test plan only. Its scan table output and the timing of a low-Vt plan
+cell mapped onto an RVT spare are unchecked.
