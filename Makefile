@@ -22,7 +22,7 @@ LEAKAGE_DB := $(BUILD)/leakage/5_4_leakage.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
 .PHONY: all synth floorplan place cts clock route eco leakage final check check-layout views early signoff FORCE
-all: views $(BUILD)/final/clock.txt
+all: views $(BUILD)/final/clock.txt eco2-all
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -481,12 +481,17 @@ SIGNOFF_LAYOUT_CHECKS ?= placement,macros,grid,routing,constrained,exceptions,sd
 signoff-layout: $(FINAL_DEF)
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_LAYOUT_CHECKS) -j $(SIGNOFF_LAYOUT_JOBS) --out $(BUILD)/signoff/layout
 
-# The whole sign-off of the final layout, recorded in runs/signoff.csv, then the project's own
-# checks on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF
+# The release is the ECO layout: make signoff builds release 2.0's layout, the ECO on it, and runs
+# the ECO's whole sign-off and own checks (eco/eco2.mk).
+.PHONY: signoff-frozen
+signoff: eco2-signoff
+
+# The whole sign-off of release 2.0's final layout, recorded in runs/signoff.csv, then the project's
+# own checks on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF
 # PASS and every own check passes.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OWN := check-layout check-spares check-scan-final netsim-final modeswitch-final resets-final clock-duty modeswitch-timed views-check equiv
-signoff: views $(BUILD)/final/clock.txt
+signoff-frozen: views $(BUILD)/final/clock.txt
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/own.txt
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(BUILD)/signoff/run.log; \

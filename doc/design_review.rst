@@ -350,8 +350,9 @@ run that covers each one. Runs are those of the top-level testbench
        nets_rerouted target without a bound checks nothing.
      - Every net whose connections change is deleted and routed again:
        the new nets, the touched groups' tie nets, the used registers'
-       scan outputs and the old D nets of ahb_irq and read data bit 8,
-       49 nets in all. Sign-off's nets_rerouted target is at most 49.
+       scan outputs, the start nets that gain an input and the old D nets
+       of ahb_irq and read data bit 8, 51 nets in all. Sign-off's
+       nets_rerouted target is at most 51.
      - make eco2-route (router check rounds, eco_wires); sign-off frozen
        and nets_rerouted of agusan_slrx_eco2
    * - T3

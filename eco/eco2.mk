@@ -208,7 +208,7 @@ eco2-check-scan: $(ECO2_FINAL_DEF)
 	SIM="$(SIM)" tests/scan/run.sh $(ECO2_LAYOUT)/$(TOP).v $(BUILD)/place/scan_chains.map $(ECO2)/scan
 
 eco2-netsim: $(ECO2_FINAL_DEF) $(ECO2_SRC)/design.json
-	BENCH_ROOT=$(ECO2_SRC) tools/netsim.sh $(ECO2_LAYOUT)/$(TOP).v $(ECO2)/netsim stall_grid rate_open ahb patterns store_err
+	BENCH_ROOT=$(ECO2_SRC) tools/netsim.sh $(ECO2_LAYOUT)/$(TOP).v $(ECO2)/netsim stall_grid rate_open ahb patterns reset_core
 
 eco2-modeswitch: $(ECO2_FINAL_DEF) $(ECO2_SRC)/design.json
 	BENCH_ROOT=$(ECO2_SRC) tools/modeswitch.sh $(ECO2_LAYOUT)/$(TOP).v $(ECO2)/modeswitch

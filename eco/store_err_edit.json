@@ -1,5 +1,5 @@
 {
- "comment": "STORE_ERR and IRQ_EN[8] on spare cells of release 2.0; signals are start nets found by their function, gates and registers take spares of the hclk groups",
+ "comment": "STORE_ERR and IRQ_EN[8] on spare cells of release 2.0; signals are start nets found by their function, registers and most gates take spares of the hclk groups; the two gates that read weak start nets from afar (the size decode, the STATUS write) stand beside those nets' drivers, since a 67 um and a 14 um branch of them broke the 320 ps slew limit",
  "signals": {
   "rst": "R('u_clk_rst/u_bus_rst_sync/q') & ~P('test_mode') | P('hresetn') & P('test_mode')",
   "nrst": "~(R('u_clk_rst/u_bus_rst_sync/q') & ~P('test_mode') | P('hresetn') & P('test_mode'))",
@@ -30,10 +30,10 @@
   ["request_phase_n", "nand2", {"A": "p1", "B": "np0"}],
   ["request_wait", "nor2", {"A": "request_phase_n", "B": "store_seen"}],
   ["store_wait", "ao22", {"A1": "np1", "A2": "p0", "B1": "request_wait", "B2": "request_wait"}],
-  ["good_size", "inv", {"A": "bad_size"}],
+  ["good_size", "inv", {"A": "bad_size"}, {"near": "A"}],
   ["store_end_n", "aoi22", {"A1": "store_request", "A2": "good_size", "B1": "p2", "B2": "store_wait"}],
   ["flag_set", "nor2", {"A": "store_end_n", "B": "core_ready"}],
-  ["flag_clear_n", "nand2", {"A": "status_write", "B": "hwdata8"}],
+  ["flag_clear_n", "nand2", {"A": "status_write", "B": "hwdata8"}, {"near": "A"}],
   ["flag_clear", "inv", {"A": "flag_clear_n"}],
   ["flag_hold", "nor2", {"A": "u_ahb/store_err_flag.QN", "B": "flag_clear"}],
   ["flag_next", "ao22", {"A1": "flag_set", "A2": "rst", "B1": "flag_hold", "B2": "rst"}],

@@ -5,8 +5,9 @@ python3 flow/eco_edit.py START.json PATCHED.json RECIPE.json SPARES.txt EDIT.jso
 The recipe names the start signals that the edit reads by their function (registers, ports and
 their decodes), the gates of spare types that it adds and the register pins that it drives. Each
 signal is found by query: the start nets whose simulated word equals the function's, under two
-independent seeds. Gates and registers take free spares of the groups on the domain's clock, the
-nearest to their drivers and loads first. The edited start is then compared with the patched
+independent seeds. Registers take free spares of the groups on the domain's clock, and gates
+those of the same groups, the nearest to their drivers and loads first; a gate that the recipe
+places near the driver of one of its inputs takes the free spare of any group nearest that driver. The edited start is then compared with the patched
 synthesis, register by register and port by port, before anything is written.
 """
 import argparse
@@ -117,9 +118,10 @@ def tie(net):
 
 
 free = {}
+free_any = {}
 for name, cell in start.cells.items():
     match = SPARE.match(name)
-    if not match or f"spare_g{match.group(1)}" not in domain_groups or match.group(2) not in TYPES:
+    if not match or match.group(2) not in TYPES:
         continue
     info = library[cell["master"]]
     inputs = [pin for pin, direction in info["pins"].items() if direction == "input"]
@@ -129,7 +131,9 @@ for name, cell in start.cells.items():
     else:
         usable = all(tie(cell["pins"].get(pin)) for pin in inputs) and not any(cell["pins"].get(pin) for pin in outputs)
     if usable:
-        free.setdefault(match.group(2), []).append(name)
+        free_any.setdefault(match.group(2), []).append(name)
+        if f"spare_g{match.group(1)}" in domain_groups:
+            free.setdefault(match.group(2), []).append(name)
 print(f"eco edit: free spares in {len(domain_groups)} {arguments.domain} groups: "
       + ", ".join(f"{len(names)} {kind}" for kind, names in sorted(free.items())))
 
@@ -164,10 +168,12 @@ for key, data in recipe["registers"].items():
     if key in registers:
         sys.exit(f"eco edit: {key} already exists in the start")
     nodes[key] = {"kind": "sdfh", "pins": {"D": data}, "output": f"{key}.QN"}
-for name, kind, pins in recipe["gates"]:
+for name, kind, pins, *options in recipe["gates"]:
     if kind not in TYPES:
         sys.exit(f"eco edit: {name} asks for {kind}, which no spare group holds")
-    nodes[name] = {"kind": kind, "pins": pins, "output": name}
+    nodes[name] = {"kind": kind, "pins": pins, "output": name, "near": (options[0] if options else {}).get("near")}
+    if nodes[name]["near"] and pins.get(nodes[name]["near"]) not in signals:
+        sys.exit(f"eco edit: {name} is placed near the driver of {nodes[name]['near']}, which reads no start signal")
 output_of = {node["output"]: name for name, node in nodes.items()}
 loads = {}
 for name, node in nodes.items():
@@ -185,6 +191,8 @@ taken = set()
 
 def anchor(name):
     node = nodes[name]
+    if node.get("near"):
+        return signal_place(signals[node["pins"][node["near"]]])
     points = []
     for signal in node["pins"].values():
         if signal in signals:
@@ -205,9 +213,10 @@ while waiting:
         target = anchor(name)
         if target is None:
             continue
-        options = [spare for spare in free.get(nodes[name]["kind"], []) if spare not in taken]
+        pool = free_any if nodes[name].get("near") else free
+        options = [spare for spare in pool.get(nodes[name]["kind"], []) if spare not in taken]
         if not options:
-            sys.exit(f"eco edit: FAIL, no free {nodes[name]['kind']} spare left in the {arguments.domain} groups for {name}")
+            sys.exit(f"eco edit: FAIL, no free {nodes[name]['kind']} spare left for {name}")
         best = min(options, key=lambda spare: (distance(location(spare), target), spare))
         mapping[name] = best
         taken.add(best)

@@ -133,4 +133,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 49
+max = 51
