@@ -5,6 +5,17 @@ Agusan-SLRX is delivered as one flat hard block, ``agusan_slrx``, for the
 ASAP7 kit. This page gives what chip integration needs beyond the ports and
 registers of the interface specification.
 
+Release 2.1 adds STATUS[8] STORE_ERR and its enable IRQ_EN[8] (interface
+specification, STATUS) as a change in metal and vias only on release 2.0's
+layout: 2 spare registers and 20 spare gates, wired to the AHB slave, with
+no cell added, moved or removed and the fill unchanged. The outline, the
+pins, their order and every cell's place are release 2.0's. A weight or tap
+store that ends with ERROR because the core is in reset now leaves
+STORE_ERR set, and with IRQ_EN[8] raises ahb_irq, so a bridge that posts
+writes no longer loses that error unseen. IRQ_EN written with all ones now
+reads back 0x196. The routing of 51 nets changed, so the hand-off views are
+written again, and the spare map marks the cells that the change used.
+
 Release 2.0 is a new layout of release 1.3's function. For integration the
 outline, the pins and their order are those of release 1.3 (the final DEFs
 agree in die, every pin's layer, shape and place, and the order on both
@@ -92,14 +103,17 @@ three register groups (the DMRS smoothing queue and window and the LLR skid
 buffer), and 13 in the lane. All of them are RVT cells, chosen before the
 tree is built, so the tree balances the gated registers with the others.
 
-On the layout of release 2.0 the skew of clk_core over all its flops is
-36.5 ps at SS in both functional modes (memories included), and its
-insertion from the PLL pins 374.1 ps (clk_fast) and 364.0 ps (clk_slow)
-(``make check-layout`` in the clean clone of 4bdfdb7).
+On the layout of release 2.1 the skew of clk_core over all its flops is
+36.4 ps at SS in both functional modes (memories included), and its
+insertion from the PLL pins 374.1 ps (clk_fast) and 363.9 ps (clk_slow)
+(``make eco2-check-layout`` in the clean clone of c05a439; release 2.0:
+36.5, 374.1 and 364.0 ps).
 
 The clock arrives at the port registers as in the table below, from the
-run arrivals-4bdfdb7 on release 2.0's routed database and extracted
-parasitics. Each figure is the arrival of the rising edge at a register's
+run arrivals-c05a439 on release 2.1's routed database and extracted
+parasitics (``make eco2-port-arrivals``). Release 2.0's (arrivals-4bdfdb7)
+differ by at most 0.1 ps, and the two spare registers that release 2.1
+wired to the bus join the AHB inputs (599 registers, 597 before). Each figure is the arrival of the rising edge at a register's
 clock pin after the edge at the board clock pin, midway between early and
 late, given as the mean over the registers of a group with the earliest
 and latest in parentheses. A port group's registers are those that its
@@ -116,7 +130,7 @@ Sign-off extracts its own parasitics, on which the arrivals come out a few
 picoseconds later (316.0 ps for every clk_core register in FAST at SS
 against 311.0 ps above). Its port skew check puts every port register
 within 14.6 ps of its clock's mean arrival in FAST and SLOW and within
-29.5 ps in SHIFT (run signoff-4bdfdb7).
+29.5 ps in SHIFT (run signoff-c05a439, as signoff-4bdfdb7).
 
 With these budgets every mode meets its port timing at every corner. The
 tightest port paths are as follows:
@@ -159,8 +173,11 @@ integration uses (OpenROAD for the abstract, layout and netlist, OpenSTA for
 the models and constraints, KLayout for the GDS) and reads the routed
 database with the place-and-route tool that wrote it. It fails on any load
 error, missing file or disagreement. The figures below come from
-``make views-check`` on the views of release 2.0, in ``make signoff`` on
-the clean clone of commit 4bdfdb7.
+``make eco2-views-check`` on the views of release 2.1, in ``make signoff``
+on the clean clone of commit c05a439. Release 2.1's views are written again
+from the ECO layout; beside the new logic they differ from release 2.0's
+only in the routing of 51 nets, and every model arc moved by less than the
+tolerance.
 
 The models treat the on-chip variation derate of the block's constraints
 (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the SRAMs) as
@@ -196,12 +213,13 @@ same layout.
    * - ``agusan_slrx.def``, routed layout with fill, taps, decaps and supply
        straps
      - OpenROAD 26Q2, with the kit's technology, cell and memory LEF
-     - Die 216.864 x 325.35 um at the origin. 253,994 instances (120,484
-       with signal pins, the others fill, tap and decap cells), 132,482
-       signal nets and 402 pins, equal to the netlist's counts.
+     - Die 216.864 x 325.35 um at the origin. 251,894 instances (122,563
+       with signal pins, the others fill, tap and decap cells), 132,344
+       signal nets (release 2.0: 132,324) and 402 pins, equal to the
+       netlist's counts.
    * - ``6_final.odb`` (in ``build/final``), routed database
      - The place-and-route tool 0.25.0
-     - Schema revision 0.139. 253,994 instances, 132,482 signal nets, 402
+     - Schema revision 0.139. 251,894 instances, 132,344 signal nets, 402
        pins and the die, all equal to the DEF.
    * - ``agusan_slrx.lef``, abstract
      - OpenROAD 26Q2
@@ -213,11 +231,11 @@ same layout.
    * - ``agusan_slrx.gds``
      - KLayout 0.30
      - One top cell, ``agusan_slrx``, with the die as its bounding box and
-       446 cells. The 26 memories are empty cells of their macro's name (20
+       442 cells. The 26 memories are empty cells of their macro's name (20
        fakeram_256x128, 4 fakeram_256x64, 2 fakeram7_128x64).
    * - ``agusan_slrx.v``, netlist with the physical cells
      - OpenROAD 26Q2
-     - Links with 253,994 instances, 132,482 nets and 400 ports (the DEF's
+     - Links with 251,894 instances, 132,344 nets and 400 ports (the DEF's
        pins without VDD and VSS). OpenSTA reads the decap, fill and tap
        cells as empty boxes.
    * - ``agusan_slrx.spef``
@@ -258,7 +276,7 @@ from the flat figure by more than 5 ps or 2% of it, whichever is larger.
      - 0
    * - FAST, FF
      - 1,500
-     - +0.4 ps (ahb_haddr[11] setup rise)
+     - +0.3 ps (ahb_haddr[11] setup rise)
      - +1.0 ps (llr_data[57] late rise)
      - 0
    * - SLOW, SS
@@ -268,7 +286,7 @@ from the flat figure by more than 5 ps or 2% of it, whichever is larger.
      - 0
    * - SLOW, FF
      - 1,500
-     - +0.4 ps (ahb_haddr[11] setup rise)
+     - +0.3 ps (ahb_haddr[11] setup rise)
      - +1.0 ps (llr_data[77] late rise)
      - 0
    * - SHIFT, SS
@@ -348,14 +366,24 @@ A metal-only change may use these cells and nothing else of the base layers:
 - A spare register, on its domain's scan chain with D tied low and its
   clock on an ungated leaf (hclk for the four groups nearest the AHB slave,
   clk_core for the rest). The change rewires D and QN only, so the clock
-  and scan wiring stay. A used register keeps its instance name, and its
-  QN net takes the name of the RTL register that it implements.
+  and scan wiring stay. A used register keeps its instance name and takes
+  the RTL register's next state at D. Its QN net, which carries the
+  complement, keeps its name.
 - The TIEHI and TIELO cells as constant sources.
 
 Every open spare output has a free M2 via landing on the routed layout,
 which ``make check-spares`` checks together with the count, cell mix,
 spacing, ties, dont_touch, clock leaves and chains. No spare cell may move
 or change its master, since that changes the base layers.
+
+Release 2.1 used 22 spares: both registers of group g063 and gates of
+g052, g062, g063, g074 and g106 (ECO record of release 2.1). Its spare map
+gives, for each used cell, the change that took it and the cell's name in
+the edit; ``make eco2-check-spares`` judges the used cells as connected
+cells and the free ones as release 2.0's check does. 2,762 spares stay
+free, among them 230 registers, 345 NAND2, 342 NOR2, 227 AO22, 231 AOI22,
+231 OAI22, 232 XOR2, 228 INV and 696 BUFx4f, and all 2,532 free outputs keep
+their M2 landing.
 
 Resets
 ------
@@ -377,7 +405,8 @@ at 1 both synchronizers are bypassed.
        interrupted slot. REs are taken and dropped until a committed
        configuration is taken at a slot start. clk_core keeps its rate,
        the memories keep their contents, and memory stores over AHB get
-       ERROR while the core is in reset (STATUS.CORE_RESET).
+       ERROR while the core is in reset (STATUS.CORE_RESET) and, from
+       release 2.1, set STORE_ERR, which keeps its value through rst_n.
    * - hresetn alone
      - the registers clear except RATE, and a pending commit is dropped.
        Traffic goes on with the configuration in force.

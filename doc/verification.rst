@@ -21,8 +21,10 @@ folder.
    * - Command
      - What it does
    * - ``make test``
-     - lock, design, testbench, coverage and mutants by sign-off; model
-       self-test; cases against the generator; unit benches
+     - lock, design and testbench of the locked sources by sign-off, then
+       lock, design, testbench, coverage and mutants of the patched copy of
+       release 2.1 (``make eco2-function``); model self-test; cases against
+       the generator; unit benches
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``eco``, ``leakage``, ``final``
      - the flow, one database per stage, under build/; placement inserts the
        spare groups, and the eco stage is the repair on extracted parasitics
@@ -52,12 +54,23 @@ folder.
    * - ``make signoff-layout``
      - sign-off's layout and timing checks on the final layout (in CI without
        constrained, exceptions and sdc, which ``make signoff`` runs)
+   * - ``make eco2-final``, ``make eco2-timing``
+     - release 2.1's ECO on release 2.0's layout: the patched copy and its
+       synthesis, the plan, the edit on spares, its connections, the route of
+       the changed nets, the final database, GDS and picture; the edited
+       netlist's timing before routing
    * - ``make signoff``
-     - the layout, its views, the whole sign-off of
-       ``signoff/agusan_slrx.toml`` with ``--record``, then the own checks
-       (check-layout, check-spares, scan shift, netlist and mode-switch runs,
-       reset sweep, clock duty, timed mode switch, views-check, equivalence);
-       fails unless SIGNOFF PASS and every own check passes
+     - release 2.0's layout, the ECO on it, the ECO layout's views, the whole
+       sign-off of ``signoff/agusan_slrx_eco2.toml`` with ``--record``, then
+       the own checks on the ECO layout (check-layout, check-spares with the
+       used spares and the broken copies, scan shift, netlist and mode-switch
+       runs with the patched bench, reset sweep, clock duty, timed mode
+       switch, views-check, equivalence with the patched RTL); fails unless
+       SIGNOFF PASS and every own check passes. ``make signoff-frozen`` does
+       the same for release 2.0's layout and ``signoff/agusan_slrx.toml``
+   * - ``make port-arrivals``, ``make eco2-port-arrivals``
+     - the clock arrivals at the port registers of the final layout and of
+       the ECO layout, as the integration notes give them
    * - ``make resets``, ``make resets-final``
      - 100 ns reset pulses in every cycle of the commit, store and rate
        handshakes, on the RTL and on the final netlist
@@ -79,13 +92,20 @@ folder.
      - what CI runs, described below
 
 CI (``.ci/run``, which installs pytest and runs ``make ci``) runs in two
-lanes. The flow builds the final layout on eight threads and then proves
-its netlist (``equiv``). Beside it, on the remaining cores, run
-sign-off's lock, design, bench, coverage and mutants, the placed layout's
+lanes. The flow builds the final layout on eight threads, proves its
+netlist (``equiv``), then builds release 2.1's ECO on it and proves the
+ECO's netlist against the patched RTL (``eco2-equiv``); the patched RTL is
+synthesized beside the flow. Beside it, on the remaining cores, run
+sign-off's lock, design and bench of the locked sources and the patched
+copy's lock, design, bench, coverage and mutants, the placed layout's
 checks with ``check-constraints`` and early sign-off, then
 ``check-layout``, ``check-spares-bad``, ``check-constraints-final`` and the
 final-netlist runs next to ``signoff-layout`` on placement, macros, grid,
-routing and slack, and last the pin tables against the final DEF. The
+routing and slack, and last the pin tables against the final DEF. Once the
+final layout stands, ``signoff-layout`` takes all cores but three: its nine
+scenes are timed one core each and its routing check runs in tiles, and
+with the check lane's seven cores alone they had queued for 30 minutes.
+``make ci`` ends with each step's minutes from its start (build/ci). The
 three mode audits behind constrained, exceptions and sdc run in
 ``make signoff`` only, and the constraint gates read every mode's
 constraints on the placed and final layouts in seconds (runs record

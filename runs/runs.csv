@@ -85,3 +85,10 @@ signoff-4bdfdb7,4bdfdb7,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean 
 release-2.0,4bdfdb7,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx.toml --release -j 5 on the layout of signoff-4bdfdb7; SIGNOFF PASS 29 checks; record equal; 80 min
 ci-4bdfdb7,4bdfdb7,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, ten cores, make signoff beside it: exit 0 in 3045 s; placed fast SS +17.8 ps
 drc-2.0-seeds,4bdfdb7,final,,,,,,0,,signoff run signoff/agusan_slrx.toml --only drc --seed 1..4 on release 2.0's layout: all pass; 309 distinct windows of 726 with the default draw
+eco-2.1-a,e6832c3,final,fast,-0.07,-0.08,23.4,,0,,release 2.1 ECO first route (flow timing at SS): a new wire beside lane[0]'s a00_5[3] to eq_part[3][31] path (+0.2 fF); release 2.0 +0.26 ps
+eco-2.1-b,e6832c3,final,fast,-0.01,-0.01,23.4,,0,,nets of the start's paths within 10 ps held a track wider; the launch leaf clknet_leaf_3__017490_ still coupled (+0.34 fF)
+eco-2.1-c,fae7b0a,final,fast,0.27,0.0,23.4,,0,,clock leaves of those paths held too; the first layout had covered 15 free spare landings (check-spares), now held as in the start's route
+eco-2.1-d,fae7b0a,final,fast,6.7,0.0,8.9,,0,,sign-off subset on the ECO layout: electrical failed, slew 0.394 ns at the size decode and 0.324 ns at the STATUS write (limit 0.32); their readers moved beside the drivers; power and ir did not build the first bench
+ci-c05a439,c05a439,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, make signoff beside it for its last 22 min: exit 0 in 2167 s; flow to final DEF 18.8 min; signoff-layout 13.7 min (30.0 in ci-4bdfdb7); function 5.8; early 5.5; equiv 5.2; ECO 5.6; ECO proof 5.1
+signoff-c05a439,c05a439,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone: release 2.0 rebuilt (same DEF digest) then the ECO; SIGNOFF PASS 29 checks on agusan_slrx_eco2; cells added/moved/removed 0; nets_rerouted 51; power 63.43 mW; release 2.1
+arrivals-c05a439,c05a439,final,fast,,,,,,,flow/port_arrivals.tcl on release 2.1's ECO layout (make eco2-port-arrivals): clk_core mean 311.0 ps at SS over every register, as release 2.0

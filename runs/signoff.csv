@@ -33,3 +33,20 @@ agusan_slrx_eco1,setup_slack_ns,0.014808
 agusan_slrx_eco1,synth_cells,93457
 agusan_slrx_eco1,timed_endpoints,112147
 agusan_slrx_eco1,wire_length_um,846701
+agusan_slrx_eco2,bench_lanes,1
+agusan_slrx_eco2,bench_latency_cycles,28
+agusan_slrx_eco2,bench_span_cycles,5087
+agusan_slrx_eco2,cell_area_um2,16029.5
+agusan_slrx_eco2,core_area_um2,69390.2
+agusan_slrx_eco2,die_area_um2,70556.7
+agusan_slrx_eco2,excepted_endpoints,3156
+agusan_slrx_eco2,exceptions,34
+agusan_slrx_eco2,hold_slack_ns,0.008891
+agusan_slrx_eco2,max_delays_ns,5.48688
+agusan_slrx_eco2,period_ns,0.95238
+agusan_slrx_eco2,power_mw,63.4272
+agusan_slrx_eco2,re_per_lane_cycle,1.0002
+agusan_slrx_eco2,setup_slack_ns,0.006678
+agusan_slrx_eco2,synth_cells,92774
+agusan_slrx_eco2,timed_endpoints,113081
+agusan_slrx_eco2,wire_length_um,836457
