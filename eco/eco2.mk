@@ -160,6 +160,17 @@ eco2-timing: $(ECO2_APPLIED)
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	grep -h "^eco timing" $(ECO2)/timing/timing_FF.log $(ECO2)/timing/timing_SS.log; exit $$status
 
+# the same paths on the routed ECO layout and its extracted parasitics
+.PHONY: eco2-timing-final
+eco2-timing-final: $(ECO2_FINAL_DEF)
+	mkdir -p $(ECO2)/timing-final
+	for corner in FF SS; do \
+	    CORNER=$$corner STAGE_DIR=$(ECO2)/timing-final LAYOUT_DB=$(ECO2_LAYOUT)/6_final.odb SPEF=$(ECO2_LAYOUT)/$(TOP).spef \
+	        SPARES_USED=$(ECO2_LAYOUT)/spares_used.txt $(subst -threads $(THREADS),-threads 4,$(PNR)) flow/eco_timing.tcl \
+	        > $(ECO2)/timing-final/timing_$$corner.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^eco timing" $(ECO2)/timing-final/timing_FF.log $(ECO2)/timing-final/timing_SS.log; exit $$status
+
 # the ECO's netlist against the patched RTL; only a proof passes
 .PHONY: eco2-equiv eco2-function
 eco2-equiv: $(ECO2_FINAL_DEF)

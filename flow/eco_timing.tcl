@@ -1,13 +1,20 @@
-# static timing of the edited netlist before routing, one corner a session, every mode
+# static timing of the edited netlist before routing, or of the routed ECO layout, one corner a session, every mode
 set corners [list $::env(CORNER)]
 source flow/read.tcl
 source flow/timing.tcl
 set build $::env(STAGE_DIR)
 
-read_def $::env(APPLIED_DEF)
-source $platform/setRC.tcl
-source flow/scenes.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    # the routed ECO layout on its extracted parasitics
+    read_db $::env(LAYOUT_DB)
+    source flow/scenes.tcl
+    read_spef $::env(SPEF)
+} else {
+    read_def $::env(APPLIED_DEF)
+    source $platform/setRC.tcl
+    source flow/scenes.tcl
+    estimate_parasitics -placement
+}
 
 # paths through the used spares first, hold before setup; then the whole design
 set pins {}
