@@ -341,8 +341,9 @@ run that covers each one. Runs are those of the top-level testbench
      - The flag is set in the cycle that decides the ERROR, from the
        address phase's own decode with core_ready low, or from the wait
        state that drops the store.
-     - store_err (last and first cycle around the release, halfword
-       store), on the patched RTL and on the ECO's netlist
+     - reset_core's STORE_ERR part (last and first cycle around the
+       release, halfword store), on the patched RTL and on the ECO's
+       netlist
    * - T2
      - serious
      - Tie nets and cut nets held as special wiring while the changed nets
@@ -362,8 +363,8 @@ run that covers each one. Runs are those of the top-level testbench
        while STORE_ERR and IRQ_EN[8] are still set.
      - The new term is ANDed with the synchronized bus reset, as every new
        term into an existing register's D is.
-     - store_err (hresetn with both bits set); eqcheck of the ECO's
-       netlist
+     - reset_core's STORE_ERR part (hresetn with both bits set); eqcheck
+       of the ECO's netlist
    * - T4
      - medium
      - The kit's SDFHx1 has QN only, so a net named after the new register
