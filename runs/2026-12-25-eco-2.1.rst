@@ -294,6 +294,11 @@ the set, the set without the wait term or without the P_STORE term, without
 the size or the alignment test, with core_ready a cycle late or early, for
 WGT_HI only, an 8-bit IRQ_EN, a flag cleared by the core reset, an
 interrupt without the enable, and a store made in the last reset cycle.
+A second draw (``--seed 2``) also passed, 27 of 30 and 17 of 20, and
+caught its one mutant of the change (IRQ_EN's write enable); its six
+survivors lie outside the change (doppler_corr, clk_mux, grid_skid,
+grid_in, dmrs_smooth and llr_out) and are listed with the first draw's four
+as open bench weaknesses, without a better test yet.
 
 Failures on the way
 -------------------

@@ -92,3 +92,5 @@ eco-2.1-d,fae7b0a,final,fast,6.7,0.0,8.9,,0,,sign-off subset on the ECO layout: 
 ci-c05a439,c05a439,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, make signoff beside it for its last 22 min: exit 0 in 2167 s; flow to final DEF 18.8 min; signoff-layout 13.7 min (30.0 in ci-4bdfdb7); function 5.8; early 5.5; equiv 5.2; ECO 5.6; ECO proof 5.1
 signoff-c05a439,c05a439,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone: release 2.0 rebuilt (same DEF digest) then the ECO; SIGNOFF PASS 29 checks on agusan_slrx_eco2; cells added/moved/removed 0; nets_rerouted 51; power 63.43 mW; release 2.1
 arrivals-c05a439,c05a439,final,fast,,,,,,,flow/port_arrivals.tcl on release 2.1's ECO layout (make eco2-port-arrivals): clk_core mean 311.0 ps at SS over every register, as release 2.0
+drc-2.1-seeds,c05a439,final,,,,,,0,,signoff run signoff/agusan_slrx_eco2.toml --only drc --seed 1..4 on release 2.1's layout: all pass; 308 distinct windows of 726 with the default draw
+mutants-2.1-seed2,c05a439,,,,,,,,,signoff run signoff/agusan_slrx_eco2.toml --only mutants --seed 2 on the patched RTL and bench: pass, 27 of 30 and 17 of 20; the IRQ_EN write mutant caught; six survivors outside the change (doppler_corr, clk_mux, grid_skid, grid_in, dmrs_smooth, llr_out)
