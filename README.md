@@ -6,15 +6,17 @@ symbols, tracks Doppler between them, interpolates the channel in time and
 turns every data RE into max-log LLRs (QPSK to 256QAM) through a 2x2 MMSE
 detector. REs come from the FFT on a 64-bit valid/ready bus and LLRs leave
 for the LDPC decoder on a 192-bit bus. A 32-bit AHB-Lite slave carries
-configuration, weights and taps, the Doppler class override, status and the
-rate switch between the two PLL clocks. The block synthesizes to 93,457
-cells with one detection lane around 26 SRAM macros, and release 2.0 holds
-122,537 logic cells with scan, clock gates and trees, repair and 116 spare
-groups (3,016 cells).
+configuration, weights and taps, the Doppler class override, status with
+the store-error flag, and the rate switch between the two PLL clocks. The
+block synthesizes to 93,457 cells with one detection lane around 26 SRAM
+macros, and release 2.0's layout holds 122,537 logic cells with scan, clock
+gates and trees, repair and 116 spare groups (3,016 cells). Release 2.1
+adds STATUS[8] STORE_ERR and IRQ_EN[8] on 22 of those spares, in metal and
+vias only.
 
 ![routed layout](doc/layout.png)
 
-The routed layout of release 2.0 (commit 4bdfdb7): the grid buffer's ten
+The routed layout of release 2.1 (commit c05a439): the grid buffer's ten
 memories north, the H store's ten south, the weight and tap memories east,
 standard cells grey and the clock tree in the colours of its routing
 layers. Each spare group is marked in magenta by a box drawn 1 um larger
@@ -35,51 +37,55 @@ clone of one commit, named by that commit.
 | 1.2 | cd1392a | [release](runs/2026-12-24-release-1.2.rst) | clock gates on the memories and three register groups, leakage recovery |
 | 1.3 | a25e7d4 | [release](runs/2026-12-25-release-1.3.rst), [ECO](runs/2026-12-25-eco-1.3.rst) | Doppler class override as an ECO on release 1.2's layout |
 | 2.0 | 4bdfdb7 | [release](runs/2026-12-25-release-2.0.rst), [spares](runs/2026-12-25-spares-2.0.rst) | the override in the RTL, a new base layout on release 1.3's outline and pins, 116 spare groups |
+| 2.1 | c05a439 | [release](runs/2026-12-25-release-2.1.rst), [ECO](runs/2026-12-25-eco-2.1.rst) | STORE_ERR and IRQ_EN[8] as a metal-only ECO on release 2.0's spares (22 cells, 51 nets rerouted); rebuilt by `make signoff`, whose build applies the patch in eco/ to a copy |
 
 ## Targets and results
 
-Release 2.0's figures come from the layout of commit 4bdfdb7, in the runs
-`signoff-4bdfdb7` (`make signoff` on a clean clone, with its own checks),
-`release-2.0` and `drc-2.0-seeds`. Release 1.3's come from the ECO layout
-of commit a25e7d4, in `signoff-a25e7d4`, `release-1.3` and
-`drc-1.3-seeds`. The release records break them down. Slack is in ps at
+Release 2.1's figures come from the ECO layout of commit c05a439, in the
+runs `signoff-c05a439` (`make signoff` on a clean clone, with its own
+checks), `release-2.1` and `drc-2.1-seeds`. Release 2.0's come from the
+layout of commit 4bdfdb7, in `signoff-4bdfdb7`, `release-2.0` and
+`drc-2.0-seeds`. The release records break them down. Slack is in ps at
 SS / TT / FF, with TNS 0 everywhere.
 
-| Target | Limit | Check | Release 1.3 | Release 2.0 |
+| Target | Limit | Check | Release 2.0 | Release 2.1 |
 |---|---|---|---|---|
-| Setup, fast mode | WNS 0 | sign-off slack | +14.8 / +194.3 / +272.9 | +6.7 / +212.0 / +279.9 |
-| Setup, slow and shift modes | WNS 0 | sign-off slack | +337.8 / +375.9 / +396.0 | +346.9 / +381.5 / +399.5 |
-| Hold, every mode | WNS 0 | sign-off slack | +30.4 / +17.9 / +12.1 | +27.2 / +21.0 / +8.9 |
-| Power, workload, fast mode at SS | 124.0 mW | sign-off power | 63.3 mW | 63.4 mW |
-| clk_core skew at SS | 60 ps | check-layout | 22.1 ps | 36.5 ps |
-| Insertion, clk_fast / clk_slow at SS | 380 ps | check-layout | 375.4 / 364.9 ps | 374.1 / 364.0 ps |
-| clk_core phases, registers, SS / FF | 476 ps | clock-duty | missed: 469.72 / 472.44 ps | missed: 470.28 / 472.83 ps |
+| Setup, fast mode | WNS 0 | sign-off slack | +6.7 / +212.0 / +279.9 | +6.7 / +210.8 / +280.6 |
+| Setup, slow and shift modes | WNS 0 | sign-off slack | +346.9 / +381.5 / +399.5 | +346.9 / +381.5 / +399.5 |
+| Hold, every mode | WNS 0 | sign-off slack | +27.2 / +21.0 / +8.9 | +27.2 / +21.0 / +8.9 |
+| Power, workload, fast mode at SS | 124.0 mW | sign-off power | 63.4 mW | 63.4 mW |
+| clk_core skew at SS | 60 ps | check-layout | 36.5 ps | 36.4 ps |
+| Insertion, clk_fast / clk_slow at SS | 380 ps | check-layout | 374.1 / 364.0 ps | 374.1 / 363.9 ps |
+| clk_core phases, registers, SS / FF | 476 ps | clock-duty | missed: 470.28 / 472.83 ps | missed: 470.28 / 472.83 ps |
 | clk_core phases at rate switches | 476 ps | mode-switch run | 476 ps, LLRs bit-exact | 476 ps, LLRs bit-exact |
-| SLVT share of logic cells | 28% | check-layout | 8.4% | 8.7% |
-| Static IR drop at SS, VDD / VSS | 3% | sign-off ir | 0.78% / 0.69% | 0.88% / 0.88% |
+| SLVT share of logic cells | 28% | check-layout | 8.7% | 8.7% (the same cells) |
+| Static IR drop at SS, VDD / VSS | 3% | sign-off ir | 0.88% / 0.88% | 0.88% / 0.88% |
 | Die area, outline 3:2 | 70,600 um2 | check-layout | 70,557 um2 | the same die and 402 pins |
 | Router violations | none | check-layout | 0 | 0 |
-| Spare groups | a third of release 1.3's ECO in four neighbours | check-spares | none | 116 groups, 97.7% of logic within 25.3 um of four |
+| Base layers | metal-only change | sign-off frozen | new base | unchanged: 0 cells added, moved or removed; 51 nets rerouted (at most 51) |
+| Spare groups | a third of release 1.3's ECO in four neighbours | check-spares | 116 groups, 97.7% of logic within 25.3 um of four | 22 cells used, 2,762 free, every free landing clear |
 | Kit DRC, judged rules | clean | sign-off drc, five draws | 0 markers | 0 markers |
 | Span of 5,088 REs | 9,366 cycles | sign-off bench | 5,087 cycles | 5,087 cycles |
 | Latency, last DMRS RE to first LLR | 34 cycles | sign-off bench | 28 cycles | 28 cycles |
 | Control outputs after reset | never unknown | four-state run | 0 unknown | 0 unknown |
-| Coverage, lines / branches | 90% | sign-off coverage | 99.03% / 97.55% | 99.03% / 97.55% |
+| Coverage, lines / branches | 90% | sign-off coverage | 99.03% / 97.55% | 99.25% / 97.87% |
 | Mutants caught | 85% of 30, 70% of 20 | sign-off mutants | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Equivalence, final netlist to RTL | proof | `make equiv` | proved | proved |
+| Equivalence, final netlist to RTL | proof | `make equiv`, `make eco2-equiv` | proved | proved against the patched RTL |
 | Resets of 100 ns in every handshake cycle | next slot bit-exact | reset sweep | 12 of 12 | 12 of 12 |
-| Scan chains, 16, hclk apart | no bit wrong | scan shift | 34,837 bits | 34,989 bits |
+| Scan chains, 16, hclk apart | no bit wrong | scan shift | 34,989 bits | 34,989 bits |
 | Hand-off views | read back and agree | views-check | within 1.5 ps | within 1.5 ps |
-| Sign-off verdict | SIGNOFF PASS | `signoff` | PASS, 29 checks; release run 30 | PASS, 28 checks; release run 29 |
+| Sign-off verdict | SIGNOFF PASS | `signoff` | PASS, 28 checks; release run 29 | PASS, 29 checks; release run 30 |
 
 ## Status
 
 Closed: the specifications, the reference model, the RTL (frozen at
-commit 1fd2598 with four later changes), the testbench, the constraints of
-the three modes, and the flow from synthesis through placement, clock
-tree, routing and repair to fill, GDS, the hand-off views and the spare
-map. Release 2.0 passes sign-off and every own check but clock-duty and
-modeswitch-timed.
+commit 1fd2598 with four later changes, and release 2.1's change as a
+patch in eco/), the testbench, the constraints of the three modes, the
+flow from synthesis through placement, clock tree, routing and repair to
+fill, GDS, the hand-off views and the spare map, and the metal-only ECO on
+the spares. Release 2.1 passes sign-off and every own check but
+clock-duty and modeswitch-timed. The figures in this README come from the
+runs named above, on the layouts of commits c05a439 and 4bdfdb7.
 
 Open, with their figures in signoff/pending and the release records:
 
@@ -87,16 +93,21 @@ Open, with their figures in signoff/pending and the release records:
   falls more slowly than it rises, so the shortest clk_core phase stays
   under 476 ps. It needs a duty-cycle correction stage or a source duty
   above 50%, and until then the block is not signed off against every
-  target of the specification.
+  target of the specification. Release 2.1 keeps release 2.0's phases to
+  the hundredth of a picosecond.
 - The mux output's high phase at SS is 0.44 ps shorter than release 1.3's,
-  against an allowance of 0.1 ps for the new base layout (spares record).
+  against an allowance of 0.1 ps for the new base layout of release 2.0
+  (spares record).
 
-Listed misses and limits: the DRC deck runs on sampled windows (309 of
-726 with the five draws); the SRAMs are black boxes with typical views, so
-figures through them, power among them, are estimates; four mutants
-survive the bench (sign-off record); rarely loaded register groups stay
-ungated; the ECO scripts' spare mode has been run on a test plan only; CI
-took 51 minutes against an aim of 30.
+Listed misses and limits: the DRC deck runs on sampled windows (308
+of 726 with the five draws); the SRAMs are black boxes with typical views,
+so figures through them, power among them, are estimates; four mutants
+survive the bench's default draw and six others a second draw (seed 2),
+none of them in release 2.1's new logic (ECO record); rarely loaded register groups stay ungated; CI took 36
+minutes on a clean clone (run ci-c05a439) against an aim of 30, now
+bounded by the flow lane's proof, ECO and second proof after the final
+layout; the reset sweep does not compare STORE_ERR in the cycles where a
+word is written but its acknowledge has not yet reached hclk (ECO record).
 
 ## Building and testing
 
