@@ -456,19 +456,21 @@ ci-final: ci-placed final
 	$(call ci_step,final-checks,$(MAKE) check-layout check-spares-bad check-constraints-final)
 	$(call ci_step,final-sims,$(MAKE) final-sims)
 
-# the flow's lane once the final layout stands
-ci-equiv: final
+# the flow's lane once the final DEF stands, beside the GDS and picture
+ci-equiv: $(FINAL_DEF)
 	$(call ci_step,equiv,$(MAKE) equiv)
 
 # the patched RTL's synthesis waits for the frozen one, then runs beside the flow
 ci-eco-synth: $(NETLIST)
 	$(call ci_step,eco-synth,$(MAKE) eco2-synth)
 
-ci-eco: ci-equiv ci-eco-synth
-	$(call ci_step,eco,$(MAKE) eco2-final)
+# The ECO runs beside the proof of the frozen netlist, without its GDS, since its own proof and the
+# proof before it had made the longest chain after the final DEF (16 minutes).
+ci-eco: $(FINAL_DEF) ci-eco-synth
+	$(call ci_step,eco,$(MAKE) $(ECO2_FINAL_DEF))
 	$(call ci_step,eco-equiv,$(MAKE) eco2-equiv)
 
-ci-signoff-layout: final
+ci-signoff-layout: $(FINAL_DEF)
 	$(call ci_step,signoff-layout,$(MAKE) signoff-layout)
 
 # The three mode audits behind constrained, exceptions and sdc take one core each for about 23
