@@ -92,17 +92,17 @@ folder.
      - what CI runs, described below
 
 CI (``.ci/run``, which installs pytest and runs ``make ci``) runs in two
-lanes. The flow builds the final layout on eight threads, proves its
-netlist (``equiv``), then builds release 2.1's ECO on it and proves the
-ECO's netlist against the patched RTL (``eco2-equiv``); the patched RTL is
-synthesized beside the flow. Beside it, on the remaining cores, run
+lanes. The flow builds the final layout on eight threads, then proves its
+netlist (``equiv``) and, beside the proof, builds release 2.1's ECO on it
+(without the ECO's GDS) and proves the ECO's netlist against the patched
+RTL (``eco2-equiv``); the patched RTL is synthesized beside the flow. Beside it, on the remaining cores, run
 sign-off's lock, design and bench of the locked sources and the patched
 copy's lock, design, bench, coverage and mutants, the placed layout's
 checks with ``check-constraints`` and early sign-off, then
 ``check-layout``, ``check-spares-bad``, ``check-constraints-final`` and the
 final-netlist runs next to ``signoff-layout`` on placement, macros, grid,
 routing and slack, and last the pin tables against the final DEF. Once the
-final layout stands, ``signoff-layout`` takes all cores but three: its nine
+final DEF stands, ``signoff-layout`` takes all cores but three: its nine
 scenes are timed one core each and its routing check runs in tiles, and
 with the check lane's seven cores alone they had queued for 30 minutes.
 ``make ci`` ends with each step's minutes from its start (build/ci). The

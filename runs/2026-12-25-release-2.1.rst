@@ -287,5 +287,29 @@ takes all cores but three once the final layout stands, and ran in 13.7
 minutes. CI gained the patched copy's coverage and mutants (in the
 function step, which left them out of the frozen sources' run), the ECO
 and its proof; the flow lane's proof, ECO and second proof after the
-final layout (15.9 minutes) now bound it, and the 30-minute aim is still
-missed by 6 minutes.
+final layout (15.9 minutes) bounded this run, 6 minutes over the
+30-minute aim.
+
+``ci-ca070c0``: the ECO then started beside the proof, without its GDS,
+and sign-off's layout run and the proof started from the final DEF rather
+than after the GDS and picture (commit ca070c0, which changes only CI's
+targets). ``CI=true bash .ci/run`` on a clean clone of ca070c0 with an
+empty HOME, alone on the machine: exit 0 in 1,548 s (25.8 minutes)::
+
+    flow build/cts/4_2_cts.odb              done at    5.8 min
+    flow build/route/5_2_route.odb          done at    8.6 min
+    flow build/leakage/5_4_leakage.odb      done at   14.7 min
+    flow build/final/agusan_slrx.def        done at   14.8 min
+    step function                0.1 to    4.8 min,   4.6 min, exit 0
+    step early                   4.8 to    9.3 min,   4.4 min, exit 0
+    step final-checks           16.1 to   17.7 min,   1.6 min, exit 0
+    step equiv                  15.2 to   19.0 min,   3.8 min, exit 0
+    step eco                    15.2 to   19.4 min,   4.2 min, exit 0
+    step final-sims             17.7 to   19.9 min,   2.2 min, exit 0
+    step eco-equiv              19.4 to   23.6 min,   4.2 min, exit 0
+    step signoff-layout         15.2 to   25.8 min,  10.6 min, exit 0
+
+Part of the gain over ci-c05a439 is the quiet machine (the flow took 14.8
+minutes instead of 18.8); the rest is the shorter chain after the final
+DEF (10.6 minutes against 17.3). Sign-off's layout run is again the
+longest step, bound by its routing check's tiles.

@@ -95,3 +95,4 @@ arrivals-c05a439,c05a439,final,fast,,,,,,,flow/port_arrivals.tcl on release 2.1'
 drc-2.1-seeds,c05a439,final,,,,,,0,,signoff run signoff/agusan_slrx_eco2.toml --only drc --seed 1..4 on release 2.1's layout: all pass; 308 distinct windows of 726 with the default draw
 mutants-2.1-seed2,c05a439,,,,,,,,,signoff run signoff/agusan_slrx_eco2.toml --only mutants --seed 2 on the patched RTL and bench: pass, 27 of 30 and 17 of 20; the IRQ_EN write mutant caught; six survivors outside the change (doppler_corr, clk_mux, grid_skid, grid_in, dmrs_smooth, llr_out)
 release-2.1,c05a439,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx_eco2.toml --release -j 5 on the layout of signoff-c05a439; SIGNOFF PASS 30 checks; record equal; 63 min
+ci-ca070c0,ca070c0,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, alone on the machine: exit 0 in 1548 s; flow to final DEF 14.8 min; the ECO beside the proof; signoff-layout 10.6 min; ECO proof ends at 23.6 min
