@@ -69,7 +69,7 @@ state at D, so QN carries the complement and no net is renamed.
    * - 2 SDFHx1
      - store_err_flag, irq_en[8] (group g063, hclk leaf, their chain
        places kept)
-   * - NAND2, NOR2, AO22 (2), AOI22, INV
+   * - NAND2, NOR2 (2), AO22, AOI22, INV
      - the set: a word store refused with core_ready low (request,
        default phase, word store, size and alignment), or a store that
        waits in P_STORE or in P_STORE_REQ without the acknowledge while
@@ -95,8 +95,8 @@ write (_057850_, a NOR2xp33 whose new branch to g063 took it to 0.324 ns),
 against 0.32 ns. The two gates that read them now stand beside their
 drivers in the nearest groups of any clock (g106 and g062), and carry the
 signal on from a spare output. 2 registers and 20 gates are used: g052 (2),
-g062 (1), g063 (11), g074 (7) and g106 (1). Before anything is written, the edited start is compared
-with the patched synthesis register by register and port by port: all
+g062 (1), g063 (11), g074 (7) and g106 (1). Before anything is written,
+the edited start is compared with the patched synthesis register by register and port by port: all
 14,539 registers and every output agree. ``flow/eco_spares.py`` then makes
 the connections on the start DEF: 52 inputs leave their tie nets, two
 register D pins move to new nets, 20 nets are created, and the instances,
@@ -134,9 +134,8 @@ masters, sites and orientations are asserted unchanged.
 The long reaches (request_phase_n 43 um, store_end_n 39 um) follow the
 start drivers of the phase bits and the size decode, which stand 30 to 50
 um north of the hclk groups beside the bus's address-phase logic; on
-hclk's 2,500 ps they cost little (timing below), and the nets that carry
-them are driven by start cells of unit strength or more or by spare
-outputs.
+hclk's 2,500 ps they cost little (timing below), and sign-off's slew check
+passes on every net of the change.
 
 Nets
 ----
