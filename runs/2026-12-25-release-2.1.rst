@@ -9,9 +9,9 @@ that adds STORE_ERR and IRQ_EN[8] on 22 spare cells (ECO record of release
 2.1). The ECO layout's DEF has sha256
 6158c14ff2cec0ff57bd8e2c7589cd04aa8528191079e1cd7a79459bc3495060, the same
 in the clean clone and in the working build. The commits after c05a439 add
-documents, records and a timing report of the routed ECO layout
-(``make eco2-timing-final``); none changes an input of a stage of the flow
-or of the ECO.
+documents, records, a timing report of the routed ECO layout
+(``make eco2-timing-final``) and CI's new order of steps (ca070c0); none
+changes an input of a stage of the flow or of the ECO.
 
 Runs
 ----
