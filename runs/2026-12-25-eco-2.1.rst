@@ -150,9 +150,21 @@ nets of ahb_irq and read data bit 8 (_046530_, _082506_), which the change
 cuts; and 19 start signal nets that gain an input (the bus reset, its
 complement, the phase bits, the synchronized core_ready and store
 acknowledge, the store and size decodes, the STATUS write, hwdata[8] and its
-complement, the IRQ_EN decode, the read phase). The list is
-build/eco2/place/nets.txt, and sign-off's nets_rerouted target is at most
-51.
+complement, the IRQ_EN decode, the read phase). Sign-off's nets_rerouted
+target is at most 51. The list, as flow/eco_spares.py writes it
+(build/eco2/place/nets.txt)::
+
+    _014061_ _022994_ _023499_ _023507_ _023574_ _031777_ _031782_
+    _045429_ _046530_ _057792_ _057794_ _057850_ _082506_
+    eco2_enable_mux_n eco2_enable_next eco2_enable_write
+    eco2_enable_write_n eco2_flag_clear eco2_flag_clear_n
+    eco2_flag_enabled eco2_flag_hold eco2_flag_next eco2_flag_set
+    eco2_good_size eco2_irq_new eco2_rdata8_bit eco2_rdata8_new
+    eco2_read_run eco2_read_run_n eco2_request_phase_n eco2_request_wait
+    eco2_store_end_n eco2_store_wait net1180 net1257 net12895 net1301
+    net1305 net15233 net20053 net23924 spare_g052_hi spare_g052_lo
+    spare_g062_lo spare_g063_hi spare_g063_lo spare_g063_sdfh_0_scan_q
+    spare_g063_sdfh_1_scan_q spare_g074_hi spare_g074_lo spare_g106_hi
 
 Route
 -----
