@@ -177,13 +177,17 @@ share = flavors["SL"] / logic if logic else 1.0
 check(logic > 0 and share <= 0.28, f"SLVT {flavors['SL']} of {logic} logic cells, {100 * share:.1f}% (at most 28%), "
       f"LVT {flavors['L']}, RVT {flavors['R']}", "slvt-share")
 
-# clk_core skew and insertion, from the clock report of the same layout
+# clk_core skew over every sink, the memories' clock pins included, and insertion, from the clock
+# report of the same layout
 if clock_path:
     lines = [line.split() for line in open(clock_path) if line.split()[:1] in (["fast"], ["slow"])]
     check(len(lines) == 2, f"clock report {os.path.basename(clock_path)} gives {len(lines)} of 2 functional modes", "clock")
     for words in lines:
         skew, insertion = float(words[words.index("skew") + 1]), float(words[words.index("insertion") + 1])
-        check(skew <= 60.0, f"clk_core skew {skew:.1f} ps in {words[0]} mode (at most 60)", "clock-skew")
+        flops, macros = int(words[words.index("flops") - 1]), int(words[words.index("macros") - 1])
+        check(macros == 26, f"clock report counts {macros} memory clock pins in {words[0]} mode (26 memories)", "clock")
+        check(skew <= 60.0, f"clk_core skew {skew:.1f} ps over {flops} flops and {macros} memory clock pins in {words[0]} "
+              f"mode (at most 60)", "clock-skew")
         check(insertion <= 380.0, f"clk_core insertion {insertion:.1f} ps from {words[1]} (at most 380)", "clock-insertion")
 
 # the router's own check of the filled layout

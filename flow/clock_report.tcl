@@ -48,12 +48,13 @@ foreach mode $functional {
     set macro_range [lmap bound {min max} {
         expr {[llength $macros] ? [tcl::mathfunc::$bound {*}$macros] - $flop_mean : 0.0}
     }]
-    set skew_state [expr {$flop_skew <= $clock_skew_limit ? "pass" : "FAIL"}]
+    # the target holds over every clk_core sink, the memories' clock pins included
+    set skew_state [expr {[llength $macros] && $all_skew <= $clock_skew_limit ? "pass" : "FAIL"}]
     set insertion_state [expr {$latest <= $clock_insertion_limit ? "pass" : "FAIL"}]
     if {$skew_state ne "pass" || $insertion_state ne "pass"} { incr failed }
-    lappend lines [format "%-5s %-9s %6d flops %3d macros  skew %6.1f ps %s (limit %.0f)  with macros %6.1f ps\
-        macros %+6.1f to %+6.1f ps from the flop mean  insertion %6.1f ps %s (limit %.0f)" \
-        $mode $master [llength $flops] [llength $macros] $flop_skew $skew_state $clock_skew_limit $all_skew \
+    lappend lines [format "%-5s %-9s %6d flops %3d macros  skew %6.1f ps %s (limit %.0f) over all sinks\
+        flops alone %6.1f ps  macros %+6.1f to %+6.1f ps from the flop mean  insertion %6.1f ps %s (limit %.0f)" \
+        $mode $master [llength $flops] [llength $macros] $all_skew $skew_state $clock_skew_limit $flop_skew \
         {*}$macro_range $latest $insertion_state $clock_insertion_limit]
 }
 
