@@ -739,14 +739,15 @@ def read_chains(map_path, order_path):
     return order, domains
 
 
-def read_used(path):
-    with open(path) as text:
-        nodes = json.load(text)["nodes"]
+def read_used(paths):
     used = {}
-    for node in nodes.values():
-        if node["spare"] in used:
-            raise ReadError(f"{path} uses {node['spare']} twice")
-        used[node["spare"]] = node
+    for path in paths:
+        with open(path) as text:
+            nodes = json.load(text)["nodes"]
+        for node in nodes.values():
+            if node["spare"] in used:
+                raise ReadError(f"{path} uses {node['spare']}, which an edit has used already")
+            used[node["spare"]] = node
     return used
 
 
@@ -758,7 +759,8 @@ def main():
     parser.add_argument("--dump", required=True)
     parser.add_argument("--settings", default=os.path.join(FLOW_DIR, "settings.tcl"))
     parser.add_argument("--landings", help="also write the open outputs' M2 landings here, in database units")
-    parser.add_argument("--used", help="the ECO's edit, whose spares are judged as connected cells")
+    parser.add_argument("--used", action="append", help="an ECO's edit, whose spares are judged as connected cells; "
+                        "once for each ECO in order")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)

@@ -1,9 +1,11 @@
 """Metal-only netlist edit on the spare cells of the start layout, from an edit recipe.
 
 python3 flow/eco_edit.py START.json PATCHED.json RECIPE.json SPARES.txt EDIT.json [--prefix NAME] [--domain hclk]
+    [--earlier EDIT.json ...]
 
-The recipe names the start signals that the edit reads by their function (registers, ports and
-their decodes), the gates of spare types that it adds and the register pins that it drives. Each
+The recipe names the start signals that the edit reads by their function (registers, ports, their
+decodes and the words of registers' D nets) or as a register's D or QN net, the gates of spare types that it adds, the register pins
+that it drives, and the start registers whose output loads it moves to a gate's output. Each
 signal is found by query: the start nets whose simulated word equals the function's, under two
 independent seeds. Registers take free spares of the groups on the domain's clock, and gates
 those of the same groups, the nearest to their drivers and loads first; a gate that the recipe
@@ -25,6 +27,8 @@ parser.add_argument("spares")
 parser.add_argument("edit")
 parser.add_argument("--prefix", default="eco")
 parser.add_argument("--domain", default="hclk")
+parser.add_argument("--earlier", action="append", default=[],
+                    help="the edit of an earlier ECO on the start, whose spare registers stand for its new registers")
 arguments = parser.parse_args()
 
 library = logic.read_cells()
@@ -86,12 +90,32 @@ def resolve(name, text):
         def d_pin(key):
             return registers.get(key) and netlist.cells[registers[key]]["pins"]["D"]
 
+        def qn_pin(key):
+            return registers.get(key) and netlist.cells[registers[key]]["pins"].get("QN")
+
         if text.startswith("D("):
             net = eval(text, {"D": d_pin})
             if not net:
                 sys.exit(f"eco edit: no D pin net for {name}")
             return [net]
-        word = eval(text, {"R": register, "P": port, "EQ": equal}) & MASK
+        if text.startswith("QN("):
+            net = eval(text, {"QN": qn_pin})
+            if not net:
+                sys.exit(f"eco edit: no QN pin net for {name}")
+            return [net]
+        def d_word(key):
+            net = d_pin(key)
+            if not net:
+                sys.exit(f"eco edit: no D pin net of {key} for {name}")
+            return netlist.word(net)
+
+        def any_of(words):
+            result = 0
+            for word in words:
+                result |= word
+            return result
+
+        word = eval(text, {"R": register, "P": port, "EQ": equal, "DW": d_word, "ANY": any_of, "range": range}) & MASK
         ones = bin(word).count("1")
         if ones == 0 or ones == logic.WIDTH:
             sys.exit(f"eco edit: {name} is constant under seed {seed}, so no net can be matched by its word")
@@ -102,7 +126,32 @@ def resolve(name, text):
     return sorted(found)
 
 
-signals = {name: resolve(name, text) for name, text in recipe["signals"].items()}
+def stages(net, seen=()):
+    """Buffers and inverters in a row that drive the net, counted back to the logic that makes it."""
+    found = start.driver.get(net)
+    if not found or net in seen:
+        return 0
+    cell = start.cells[found[0]]
+    info = library.get(cell["master"], {})
+    inputs = [pin for pin, direction in info.get("pins", {}).items() if direction == "input"]
+    if len(inputs) != 1 or not re.match(r"(BUF|INV|HB)", cell["master"]):
+        return 0
+    return 1 + stages(cell["pins"].get(inputs[0]), seen + (net,))
+
+
+# A signal is a function (its copies are all start nets that compute it), or an object whose
+# "function" is that and whose "copy" is "root": then only the copies with the fewest buffer
+# stages from the logic that makes them, for a signal that a long buffer chain delays.
+signals = {}
+for name, text in recipe["signals"].items():
+    if isinstance(text, dict):
+        nets = resolve(name, text["function"])
+        if text.get("copy") == "root":
+            least = min(stages(net) for net in nets)
+            nets = [net for net in nets if stages(net) == least]
+        signals[name] = nets
+    else:
+        signals[name] = resolve(name, text)
 for name, nets in signals.items():
     print(f"eco edit: signal {name} on {len(nets)} start net(s), first {nets[0]}")
 
@@ -185,6 +234,28 @@ for key, pin, signal in recipe["drives"]:
         sys.exit(f"eco edit: no start register {key} to drive")
     drive_loads.setdefault(signal, []).append(location(registers[key]))
 
+# moves: every load of a start register's output pin moves to a node's output
+start_loads = {}
+for cell_name, cell in start.cells.items():
+    directions = library.get(cell["master"], {}).get("pins", {})
+    for pin, net in cell["pins"].items():
+        if directions.get(pin) == "input":
+            start_loads.setdefault(net, []).append((cell_name, pin))
+moved = []
+for key, pin, signal in recipe.get("moves", []):
+    if key not in registers:
+        sys.exit(f"eco edit: no start register {key} whose loads move")
+    if signal not in nodes:
+        sys.exit(f"eco edit: the loads of {key}/{pin} move to {signal}, which is no node of the edit")
+    old = start.cells[registers[key]]["pins"].get(pin)
+    # scan inputs stay on the chain
+    users = [(cell_name, load) for cell_name, load in start_loads.get(old, [])
+             if not SPARE.match(plain(cell_name)) and load != "SI"]
+    if not users:
+        sys.exit(f"eco edit: {key}/{pin} has no load to move")
+    moved.append((key, pin, old, users, signal))
+    drive_loads.setdefault(nodes[signal]["output"], []).extend(location(cell_name) for cell_name, _ in users)
+
 mapping = {}
 taken = set()
 
@@ -254,6 +325,10 @@ drives = []
 for key, pin, signal in recipe["drives"]:
     cell = registers[key]
     drives.append([cell, pin, start.cells[cell]["pins"][pin], net_of[signal] if signal in net_of else signals[signal][0]])
+for key, pin, old, users, signal in moved:
+    for cell_name, load in users:
+        drives.append([cell_name, load, old, net_of[nodes[signal]["output"]]])
+    print(f"eco edit: {len(users)} loads of {key}/{pin} ({old}) move to {signal}")
 
 # the edited start against the patched synthesis
 edited = json.load(open(arguments.start))
@@ -271,6 +346,9 @@ for cell_name, pin, old, new in drives:
     cells[cell_name]["pins"][pin] = new
     changed.update((old, new))
 renamed = {}
+for path in arguments.earlier:
+    for key, spare in json.load(open(path))["registers"].items():
+        cells[f"{key}$eco"] = cells.pop(plain(spare))
 for key in recipe["registers"]:
     spare = mapping[key]
     renamed[spare] = f"{key}$eco"
@@ -309,4 +387,4 @@ for name, node in nodes.items():
     print(f"eco edit: {name} ({node['kind']}) on {mapping[name]}, {node['reach_um']:.1f} um from its neighbours")
 print(f"eco edit: {sum(1 for node in nodes.values() if node['kind'] == 'sdfh')} registers and "
       f"{sum(1 for node in nodes.values() if node['kind'] != 'sdfh')} gates on spares of groups "
-      f"{', '.join('g' + group for group in groups)}; {len(drives)} register pins rewired; {len(changed)} nets change")
+      f"{', '.join('g' + group for group in groups)}; {len(drives)} start pins rewired; {len(changed)} nets change")

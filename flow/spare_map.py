@@ -17,8 +17,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("layout")
 parser.add_argument("spares")
 parser.add_argument("output")
-parser.add_argument("--used", help="the edit of flow/eco_edit.py")
-parser.add_argument("--change", default="", help="the change that the edit makes")
+parser.add_argument("--used", action="append", default=[], help="an edit of flow/eco_edit.py, once for each ECO")
+parser.add_argument("--change", action="append", default=[], help="the change that each edit makes, in the same order")
 arguments = parser.parse_args()
 SPARE = re.compile(r"(spare_g\d+)_[a-z0-9]+(_\d+)?$")
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
@@ -27,10 +27,16 @@ groups = {}
 for line in open(arguments.spares):
     fields = line.split()
     groups[fields[0]] = fields[3]
+if len(arguments.change) != len(arguments.used):
+    sys.exit("spare_map: give one --change for each --used")
 used = {}
-if arguments.used:
-    for name, node in json.load(open(arguments.used))["nodes"].items():
+change = {}
+for path, text in zip(arguments.used, arguments.change):
+    for name, node in json.load(open(path))["nodes"].items():
+        if node["spare"] in used:
+            sys.exit(f"spare_map: {node['spare']} is used by two edits")
         used[node["spare"]] = name
+        change[node["spare"]] = text
 block = flow.read_layout(arguments.layout)
 dbu = block.getDbUnitsPerMicron()
 
@@ -49,7 +55,7 @@ for inst in block.getInsts():
     leaf = inst.findITerm("CLK").getNet().getName() if master.startswith("SDF") and inst.findITerm("CLK").getNet() else ""
     x, y = inst.getLocation()
     rows.append([group, name, master, f"{x / dbu:.3f}", f"{y / dbu:.3f}", DEF_ORIENT[inst.getOrient()], groups[group], leaf,
-                 " ".join(ties), arguments.change if name in used else "", used.get(name, "")])
+                 " ".join(ties), change.get(name, ""), used.get(name, "")])
 missing = sorted(set(used) - {row[1] for row in rows})
 if missing:
     sys.exit(f"spare_map: the edit's spares {missing[:4]} are not in the layout")

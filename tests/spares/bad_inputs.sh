@@ -149,12 +149,17 @@ EOF
 mutant group_moved spacing
 mutants=6
 
-# (g) on the ECO's layout, a used gate with its first input back on its group's tie net
+# (g) on the ECO's layout, a used gate of the last edit with its first input back on its group's tie
+# net; USED lists the edits of every ECO in order
 if [ -n "${USED:-}" ]; then
-    used=$(realpath -m "$USED")
+    used_args=()
+    for path in $USED; do
+        used=$(realpath -m "$path")
+        used_args+=(--used "$used")
+    done
     eco=$(realpath -m "${ECO_DB:-$build/eco2/final/6_final.odb}")
     dump_of eco "$eco" < /dev/null
-    unbroken eco "$scratch/eco.dump" --used "$used"
+    unbroken eco "$scratch/eco.dump" "${used_args[@]}"
     rm -f "$scratch/eco.dump"
     read -r spare pin < <(python3 -c 'import json, sys
 for node in json.load(open(sys.argv[1]))["nodes"].values():
@@ -165,7 +170,7 @@ for node in json.load(open(sys.argv[1]))["nodes"].values():
     dump_of used_on_tie "$eco" <<EOF
 move_pin $spare $pin ${spare%_*_*}_lo
 EOF
-    mutant used_on_tie used --used "$used"
+    mutant used_on_tie used "${used_args[@]}"
     mutants=7
 fi
 
