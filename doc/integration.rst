@@ -392,8 +392,10 @@ rst_n and hresetn are asynchronous and active low. Each must be held
 for at least 100 ns, and either may be asserted alone. Each is released
 through a two-flop synchronizer of its own domain, so the block leaves reset
 on the second edge of clk_core (rst_n) or hclk (hresetn) after the pin
-rises, and the first transfer may come in the next cycle. With test_mode
-at 1 both synchronizers are bypassed.
+rises. The AHB slave takes an address phase in the first hclk cycle after
+that; grid_ready rises in the second clk_core cycle after it, so an RE
+offered at once is taken a cycle later. With test_mode at 1 both
+synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -407,9 +409,13 @@ at 1 both synchronizers are bypassed.
        the memories keep their contents, and memory stores over AHB get
        ERROR while the core is in reset (STATUS.CORE_RESET) and, from
        release 2.1, set STORE_ERR, which keeps its value through rst_n.
+       A commit pending at the reset stays pending until the first slot
+       start after the release takes it.
    * - hresetn alone
      - the registers clear except RATE, and a pending commit is dropped.
-       Traffic goes on with the configuration in force.
+       Traffic goes on with the configuration in force. A rate switch
+       whose clock select has not moved is abandoned; one whose select has
+       moved completes without RATE_DONE.
    * - both
      - power-on. clk_core returns to FAST through a normal handover once
        both have been low for eight hclk cycles.
@@ -433,7 +439,11 @@ boundary. Software runs a switch as follows:
 
 A configuration for the next slot may be committed before or during the
 switch. Like any commit, it is taken at the first slot that starts after
-clk_core has seen it, which is the first slot on the new clock.
+clk_core has seen it. A slot starts on the edge that accepts its first RE
+at the port, so a slot whose first REs were taken before the switch and
+wait in the input buffer through it started on the old clock and keeps
+the set in force then; a set committed during the switch goes to the
+first slot whose first RE is accepted on the new clock.
 
 Power
 -----
