@@ -10,7 +10,9 @@ version 1.0, E1 to E5 from the review of the plan for the class
 override, the engineering change order of release 1.3, P1 to P6 from the
 review of the spare plan of release 2.0, F1 to F5 from the review of a
 faster speed grade, which was not built, and T1 to T4 from the review of
-release 2.1's store-error flag, a change made on the spares in metal only. The last column names the test or
+release 2.1's store-error flag, a change made on the spares in metal only,
+and C1 and C2 from two faults found in release 2.1 and mended in release
+2.2. The last column names the test or
 run that covers each one. Runs are those of the top-level testbench
 (``+test=NAME``) unless another script is named.
 
@@ -372,3 +374,24 @@ run that covers each one. Runs are those of the top-level testbench
      - The spare registers take the RTL's next state at D, and no net is
        renamed.
      - make eco2-equiv; flow/eco_edit.py's register-by-register compare
+   * - C1
+     - serious
+     - clk_core copied a committed set when a slot's first RE left the
+       input buffer, not when the port accepted it, so a slot whose first
+       RE waited in the buffer (behind a stalled decoder or through a rate
+       switch) ran on a set committed after it had started.
+     - Each accepted RE carries take as a flag through the buffer, and
+       adoption clears the flag of the entry that becomes the head; a slot
+       takes the set only on its first RE's flag, and its framing and first
+       symbol come from the set in force otherwise (release 2.2).
+     - stall_llr, rate and stall_grid (the set committed behind a stalled
+       decoder, during a rate switch, and while a broken slot is padded),
+       which fail on release 2.1's RTL; make eco3-equiv
+   * - C2
+     - medium
+     - The clk_core skew target was judged over the registers alone; the
+       26 memory clock pins went into a figure that nothing judged.
+     - check-layout judges the skew over every clk_core sink and fails
+       unless the clock report counts the 26 memory clock pins.
+     - make eco3-check-layout; two broken copies of the clock report
+       (60.4 ps, 25 memory pins) fail it (ECO record of release 2.2)

@@ -5,7 +5,19 @@ Agusan-SLRX is delivered as one flat hard block, ``agusan_slrx``, for the
 ASAP7 kit. This page gives what chip integration needs beyond the ports and
 registers of the interface specification.
 
-Release 2.1 adds STATUS[8] STORE_ERR and its enable IRQ_EN[8] (interface
+Release 2.2 changes which slot takes a committed configuration: the first
+slot whose first RE the port accepts after clk_core has seen the COMMIT
+(interface specification, Requests that meet). Release 2.1 gave the set to
+a slot whose first RE was accepted before the COMMIT but still waited in
+the input buffer, behind a stalled decoder or through a rate switch, and
+decoded that slot with the new set. The change is in metal and vias only
+on release 2.1's layout: 3 spare registers and 29 spare gates in the
+input port's logic, with no cell added, moved or removed and the fill
+unchanged. The outline, the pins, their order and every cell's place are
+release 2.0's. The routing of 69 nets changed, so the hand-off views are
+written again, and the spare map marks the cells that both changes used.
+
+Release 2.1 added STATUS[8] STORE_ERR and its enable IRQ_EN[8] (interface
 specification, STATUS) as a change in metal and vias only on release 2.0's
 layout: 2 spare registers and 20 spare gates, wired to the AHB slave, with
 no cell added, moved or removed and the fill unchanged. The outline, the
@@ -103,17 +115,20 @@ three register groups (the DMRS smoothing queue and window and the LLR skid
 buffer), and 13 in the lane. All of them are RVT cells, chosen before the
 tree is built, so the tree balances the gated registers with the others.
 
-On the layout of release 2.1 the skew of clk_core over all its flops is
-36.4 ps at SS in both functional modes (memories included), and its
-insertion from the PLL pins 374.1 ps (clk_fast) and 363.9 ps (clk_slow)
-(``make eco2-check-layout`` in the clean clone of c05a439; release 2.0:
-36.5, 374.1 and 364.0 ps).
+On the layout of release 2.2 the skew of clk_core over all its sinks, the
+13,719 flops and the 26 memories' clock pins, is 36.5 ps at SS in both
+functional modes; the memories arrive 5.2 to 26.0 ps after the flops' mean,
+inside the flops' spread. Its insertion from the PLL pins is 374.1 ps
+(clk_fast) and 364.0 ps (clk_slow) (``make eco3-check-layout`` in the clean
+clone of b04bff0; release 2.1: 36.4, 374.1 and 363.9 ps).
 
 The clock arrives at the port registers as in the table below, from the
-run arrivals-c05a439 on release 2.1's routed database and extracted
-parasitics (``make eco2-port-arrivals``). Release 2.0's (arrivals-4bdfdb7)
-differ by at most 0.1 ps, and the two spare registers that release 2.1
-wired to the bus join the AHB inputs (599 registers, 597 before). Each figure is the arrival of the rising edge at a register's
+run arrivals-b04bff0 on release 2.2's routed database and extracted
+parasitics (``make eco3-port-arrivals``). Release 2.1's (arrivals-c05a439)
+differ by at most 0.2 ps; the two spare registers that release 2.1 wired
+to the bus joined the AHB inputs (599 registers, 597 before), and release
+2.2's three lie behind the input buffer, in no port group. Each figure is
+the arrival of the rising edge at a register's
 clock pin after the edge at the board clock pin, midway between early and
 late, given as the mean over the registers of a group with the earliest
 and latest in parentheses. A port group's registers are those that its
@@ -130,7 +145,7 @@ Sign-off extracts its own parasitics, on which the arrivals come out a few
 picoseconds later (316.0 ps for every clk_core register in FAST at SS
 against 311.0 ps above). Its port skew check puts every port register
 within 14.6 ps of its clock's mean arrival in FAST and SLOW and within
-29.5 ps in SHIFT (run signoff-c05a439, as signoff-4bdfdb7).
+29.5 ps in SHIFT (run signoff-b04bff0, as signoff-c05a439).
 
 With these budgets every mode meets its port timing at every corner. The
 tightest port paths are as follows:
@@ -173,10 +188,10 @@ integration uses (OpenROAD for the abstract, layout and netlist, OpenSTA for
 the models and constraints, KLayout for the GDS) and reads the routed
 database with the place-and-route tool that wrote it. It fails on any load
 error, missing file or disagreement. The figures below come from
-``make eco2-views-check`` on the views of release 2.1, in ``make signoff``
-on the clean clone of commit c05a439. Release 2.1's views are written again
-from the ECO layout; beside the new logic they differ from release 2.0's
-only in the routing of 51 nets, and every model arc moved by less than the
+``make eco3-views-check`` on the views of release 2.2, in ``make signoff``
+on the clean clone of commit b04bff0. Release 2.2's views are written again
+from the ECO layout; beside the new logic they differ from release 2.1's
+only in the routing of 69 nets, and every model arc moved by less than the
 tolerance.
 
 The models treat the on-chip variation derate of the block's constraints
@@ -214,12 +229,12 @@ same layout.
        straps
      - OpenROAD 26Q2, with the kit's technology, cell and memory LEF
      - Die 216.864 x 325.35 um at the origin. 251,894 instances (122,563
-       with signal pins, the others fill, tap and decap cells), 132,344
-       signal nets (release 2.0: 132,324) and 402 pins, equal to the
+       with signal pins, the others fill, tap and decap cells), 132,373
+       signal nets (release 2.1: 132,344) and 402 pins, equal to the
        netlist's counts.
-   * - ``6_final.odb`` (in ``build/final``), routed database
+   * - ``6_final.odb`` (in ``build/eco3/final``), routed database
      - The place-and-route tool 0.25.0
-     - Schema revision 0.139. 251,894 instances, 132,344 signal nets, 402
+     - Schema revision 0.139. 251,894 instances, 132,373 signal nets, 402
        pins and the die, all equal to the DEF.
    * - ``agusan_slrx.lef``, abstract
      - OpenROAD 26Q2
@@ -235,7 +250,7 @@ same layout.
        fakeram_256x128, 4 fakeram_256x64, 2 fakeram7_128x64).
    * - ``agusan_slrx.v``, netlist with the physical cells
      - OpenROAD 26Q2
-     - Links with 251,894 instances, 132,344 nets and 400 ports (the DEF's
+     - Links with 251,894 instances, 132,373 nets and 400 ports (the DEF's
        pins without VDD and VSS). OpenSTA reads the decap, fill and tap
        cells as empty boxes.
    * - ``agusan_slrx.spef``
@@ -377,13 +392,15 @@ spacing, ties, dont_touch, clock leaves and chains. No spare cell may move
 or change its master, since that changes the base layers.
 
 Release 2.1 used 22 spares: both registers of group g063 and gates of
-g052, g062, g063, g074 and g106 (ECO record of release 2.1). Its spare map
-gives, for each used cell, the change that took it and the cell's name in
-the edit; ``make eco2-check-spares`` judges the used cells as connected
-cells and the free ones as release 2.0's check does. 2,762 spares stay
-free, among them 230 registers, 345 NAND2, 342 NOR2, 227 AO22, 231 AOI22,
-231 OAI22, 232 XOR2, 228 INV and 696 BUFx4f, and all 2,532 free outputs keep
-their M2 landing.
+g052, g062, g063, g074 and g106 (ECO record of release 2.1). Release 2.2
+used 32 more: three registers of g060 and g061 and gates of g050, g051,
+g060, g061, g062, g070, g071 and g072 (ECO record of release 2.2). The
+spare map gives, for each used cell, the change that took it and the
+cell's name in its edit; ``make eco3-check-spares`` judges the used cells
+as connected cells and the free ones as release 2.0's check does. 2,730
+spares stay free, among them 227 registers, 342 NAND2, 339 NOR2, 220
+AO22, 219 AOI22, 231 OAI22, 232 XOR2, 226 INV and 694 BUFx4f, and all
+2,503 free outputs keep their M2 landing.
 
 Resets
 ------

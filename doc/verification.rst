@@ -23,14 +23,15 @@ folder.
    * - ``make test``
      - lock, design and testbench of the locked sources by sign-off, then
        lock, design, testbench, coverage and mutants of the patched copy of
-       release 2.1 (``make eco2-function``); model self-test; cases against
+       release 2.2 (``make eco3-function``); model self-test; cases against
        the generator; unit benches
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``eco``, ``leakage``, ``final``
      - the flow, one database per stage, under build/; placement inserts the
        spare groups, and the eco stage is the repair on extracted parasitics
    * - ``make check``, ``make check-layout``
      - floorplan targets on the placed layout; outline, utilization, pins
-       (north pins at release 1.3's places), macros, SLVT share, skew,
+       (north pins at release 1.3's places), macros, SLVT share, clk_core
+       skew over every sink (the 26 memory clock pins included),
        insertion, router violations and slack on the final layout
    * - ``make check-spares``, ``make check-spares-bad``
      - the spare groups on the final layout: count, cell mix, spacing, reach,
@@ -59,16 +60,22 @@ folder.
        synthesis, the plan, the edit on spares, its connections, the route of
        the changed nets, the final database, GDS and picture; the edited
        netlist's timing before routing
+   * - ``make eco3-final``, ``make eco3-timing``, ``make eco3-timing-final``
+     - release 2.2's ECO on release 2.1's layout, the same stages with both
+       patches; the change's paths before and after routing
    * - ``make signoff``
-     - release 2.0's layout, the ECO on it, the ECO layout's views, the whole
-       sign-off of ``signoff/agusan_slrx_eco2.toml`` with ``--record``, then
-       the own checks on the ECO layout (check-layout, check-spares with the
-       used spares and the broken copies, scan shift, netlist and mode-switch
-       runs with the patched bench, reset sweep, clock duty, timed mode
-       switch, views-check, equivalence with the patched RTL); fails unless
-       SIGNOFF PASS and every own check passes. ``make signoff-frozen`` does
-       the same for release 2.0's layout and ``signoff/agusan_slrx.toml``
-   * - ``make port-arrivals``, ``make eco2-port-arrivals``
+     - release 2.0's layout, release 2.1's ECO on it and release 2.2's on
+       that, the last layout's views, the whole sign-off of
+       ``signoff/agusan_slrx_eco3.toml`` with ``--record``, then the own
+       checks on that layout (check-layout, check-spares with both ECOs'
+       used spares and the broken copies, scan shift, netlist and
+       mode-switch runs with the patched bench, reset sweep, clock duty,
+       timed mode switch, views-check, equivalence with the patched RTL);
+       fails unless SIGNOFF PASS and every own check passes.
+       ``make eco2-signoff`` and ``make signoff-frozen`` do the same for
+       release 2.1's and release 2.0's layouts
+   * - ``make port-arrivals``, ``make eco2-port-arrivals``,
+       ``make eco3-port-arrivals``
      - the clock arrivals at the port registers of the final layout and of
        the ECO layout, as the integration notes give them
    * - ``make resets``, ``make resets-final``
@@ -93,9 +100,10 @@ folder.
 
 CI (``.ci/run``, which installs pytest and runs ``make ci``) runs in two
 lanes. The flow builds the final layout on eight threads, then proves its
-netlist (``equiv``) and, beside the proof, builds release 2.1's ECO on it
-(without the ECO's GDS) and proves the ECO's netlist against the patched
-RTL (``eco2-equiv``); the patched RTL is synthesized beside the flow. Beside it, on the remaining cores, run
+netlist (``equiv``) and, beside the proof, builds release 2.1's and
+release 2.2's ECOs on it (without their GDS) and proves the last netlist
+against the patched RTL (``eco3-equiv``); both patched copies are
+synthesized beside the flow. Beside it, on the remaining cores, run
 sign-off's lock, design and bench of the locked sources and the patched
 copy's lock, design, bench, coverage and mutants, the placed layout's
 checks with ``check-constraints`` and early sign-off, then

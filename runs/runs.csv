@@ -96,3 +96,10 @@ drc-2.1-seeds,c05a439,final,,,,,,0,,signoff run signoff/agusan_slrx_eco2.toml --
 mutants-2.1-seed2,c05a439,,,,,,,,,signoff run signoff/agusan_slrx_eco2.toml --only mutants --seed 2 on the patched RTL and bench: pass, 27 of 30 and 17 of 20; the IRQ_EN write mutant caught; six survivors outside the change (doppler_corr, clk_mux, grid_skid, grid_in, dmrs_smooth, llr_out)
 release-2.1,c05a439,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx_eco2.toml --release -j 5 on the layout of signoff-c05a439; SIGNOFF PASS 30 checks; record equal; 63 min
 ci-ca070c0,ca070c0,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, alone on the machine: exit 0 in 1548 s; flow to final DEF 14.8 min; the ECO beside the proof; signoff-layout 10.6 min; ECO proof ends at 23.6 min
+eco-2.2-drafts,b04bff0,eco,fast,71.2,0.0,24.7,,,,make eco3-timing before routing (placement parasitics) through the edit at fast SS: mux on the compare -185.7; expect_first from the flag's next state -97.0 and -30.0; split by the load enable -21.8; claim registered and the enable buffered +7.7; adopt read nearest its logic +71.2 (hold FF +24.7)
+eco-2.2,b04bff0,final,fast,89.9,0.0,25.9,,0,,make eco3-timing-final through the edit on the routed ECO layout: setup fast SS +89.9 FF +511.9 slow SS +1139.6; hold FF +25.9 SS +70.2; whole design in the flow's timer as release 2.1 (fast SS +0.3 ps); 69 nets rerouted; eqcheck EQUIVALENT 3594 points
+mutants-2.2-seed2,b04bff0,,,,,,,,,signoff run signoff/agusan_slrx_eco3.toml --only mutants --seed 2 on the patched RTL and bench: pass, 27 of 30 and 17 of 20; the six survivors of mutants-2.1-seed2; none in the change
+latency-b2b,b04bff0,,,,,,,,,runs/latency_back_to_back.py (106 RBs 256QAM DMRS 0/5/7 symbols back to back) in the bench on the patched RTL: span 1 latency 2567 cycles (span 1 closes 2544 cycles after span 0)
+ci-b04bff0,b04bff0,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, beside the layout build of signoff-b04bff0: exit 0 in 2649 s; flow to final DEF 27.5 min; both ECOs 10.4; signoff-layout 14.1; ECO proof ends at 44.1 min
+signoff-b04bff0,b04bff0,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone: releases 2.0 and 2.1 rebuilt (same DEF digests) then the ECO; SIGNOFF PASS 29 checks on agusan_slrx_eco3; cells added/moved/removed 0; nets_rerouted 69; power 63.43 mW; skew over every clk_core sink 36.5 ps; release 2.2
+arrivals-b04bff0,b04bff0,final,fast,,,,,,,flow/port_arrivals.tcl on release 2.2's ECO layout (make eco3-port-arrivals): clk_core mean 311.0 ps at SS over every register, as release 2.1

@@ -50,3 +50,20 @@ agusan_slrx_eco2,setup_slack_ns,0.006678
 agusan_slrx_eco2,synth_cells,92774
 agusan_slrx_eco2,timed_endpoints,113081
 agusan_slrx_eco2,wire_length_um,836457
+agusan_slrx_eco3,bench_lanes,1
+agusan_slrx_eco3,bench_latency_cycles,28
+agusan_slrx_eco3,bench_span_cycles,5087
+agusan_slrx_eco3,cell_area_um2,16029.5
+agusan_slrx_eco3,core_area_um2,69390.2
+agusan_slrx_eco3,die_area_um2,70556.7
+agusan_slrx_eco3,excepted_endpoints,3156
+agusan_slrx_eco3,exceptions,34
+agusan_slrx_eco3,hold_slack_ns,0.008891
+agusan_slrx_eco3,max_delays_ns,5.48688
+agusan_slrx_eco3,period_ns,0.95238
+agusan_slrx_eco3,power_mw,63.4285
+agusan_slrx_eco3,re_per_lane_cycle,1.0002
+agusan_slrx_eco3,setup_slack_ns,0.006673
+agusan_slrx_eco3,synth_cells,93462
+agusan_slrx_eco3,timed_endpoints,113090
+agusan_slrx_eco3,wire_length_um,837448
