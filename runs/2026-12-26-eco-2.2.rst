@@ -12,8 +12,11 @@ release 2.1's routed layout. The RTL and case changes stand in
 to a copy under build/eco3; rtl/, tb/ and tests/cases/ stay as the lock
 holds them. The start is release 2.1's final DEF as make rebuilds it,
 build/eco2/final/agusan_slrx.def, sha256
-6158c14ff2cec0ff..., the digest of release 2.1 (release 2.1 record), on
-release 2.0's DEF d52bf0a70fc58167... as before.
+6158c14ff2cec0ff57bd8e2c7589cd04aa8528191079e1cd7a79459bc3495060, the
+digest of release 2.1 (release 2.1 record), on release 2.0's DEF
+d52bf0a70fc5816782799fa0532dd207a6037b3bd8a09c42cf104657a37b1a2b as
+before. The ECO layout's DEF has sha256
+65ba02e48e99678e0d9a30f7cb495268da7dc3e768e8c699215777e28308373b.
 
 The change
 ----------

@@ -103,3 +103,5 @@ latency-b2b,b04bff0,,,,,,,,,runs/latency_back_to_back.py (106 RBs 256QAM DMRS 0/
 ci-b04bff0,b04bff0,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, beside the layout build of signoff-b04bff0: exit 0 in 2649 s; flow to final DEF 27.5 min; both ECOs 10.4; signoff-layout 14.1; ECO proof ends at 44.1 min
 signoff-b04bff0,b04bff0,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone: releases 2.0 and 2.1 rebuilt (same DEF digests) then the ECO; SIGNOFF PASS 29 checks on agusan_slrx_eco3; cells added/moved/removed 0; nets_rerouted 69; power 63.43 mW; skew over every clk_core sink 36.5 ps; release 2.2
 arrivals-b04bff0,b04bff0,final,fast,,,,,,,flow/port_arrivals.tcl on release 2.2's ECO layout (make eco3-port-arrivals): clk_core mean 311.0 ps at SS over every register, as release 2.1
+release-2.2,b04bff0,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx_eco3.toml --release -j 5 on the layout of signoff-b04bff0; SIGNOFF PASS 30 checks; record equal; 101 min beside four DRC draws
+drc-2.2-seeds,b04bff0,final,,,,,,0,,signoff run signoff/agusan_slrx_eco3.toml --only drc --seed 1..4 on release 2.2's layout: all pass; 308 distinct windows of 726 with the default draw
