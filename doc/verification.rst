@@ -265,8 +265,9 @@ Timed mode-switch run
 ~~~~~~~~~~~~~~~~~~~~~
 
 The timed run simulates the final netlist with the layout's delays (SDF at
-SS with the late values, at FF with the early ones) through all eight rate
-switches of the ``rate`` case. It drives and samples the stream ports as
+SS with the late values, at FF with the early ones) through every rate
+switch of the ``rate`` case (eight in the locked cases, nine in release
+2.2's). It drives and samples the stream ports as
 the neighbouring blocks do under the port constraints. The neighbour's
 clock edge is placed at the mean clk_core arrival at the block's registers
 after the board clock edge. For clk_fast this is the arrival that the
@@ -409,3 +410,23 @@ Two mutants fell in the new logic, FORCE stuck at 1 and the CFG_DOPPLER
 write, and both were caught. The final netlist runs stall_grid, rate_open,
 ahb and patterns (``make netsim-final``), and equivalence proves it equal to
 the RTL (``make equiv``).
+
+Committed set and slot start
+----------------------------
+
+Release 2.2's patch adds three cases to existing runs, since sign-off
+takes twelve runs: in stall_llr, a set committed after the third of three
+slots has had its first two REs taken behind a stalled decoder, and a set
+committed while a slot that ends after its first RE is padded behind the
+same stall; in rate, the same three slots with RATE written once the two
+REs are taken and a set with another first DMRS symbol committed during
+the switch; in stall_grid, a set committed while a broken slot is padded.
+Each checks the LLRs of the slot that started before the COMMIT and that
+CFG_PENDING stays set until the next slot's first RE is taken. On release
+2.1's RTL all three runs fail at the first beat of the slot that started
+before the COMMIT, and four faults of the new logic are each caught by one
+of them (ECO record of release 2.2). The final netlist of release 2.2 runs
+the four-state runs and the reset sweep with the patched bench (``make
+eco3-netsim``, ``make eco3-resets``), the timed rate run includes the rate
+case (``make eco3-modeswitch-timed``), and equivalence proves the netlist
+equal to the patched RTL (``make eco3-equiv``).
