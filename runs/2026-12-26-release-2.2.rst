@@ -205,3 +205,23 @@ against the aim of 30. Steps from its start: flow to the final DEF 27.5
 minutes (14.8 alone in ci-ca070c0), function 7.9, early 7.8, equiv 4.3,
 both ECOs 10.4, signoff-layout 14.1, the ECO proof 5.7 minutes, ending at
 44.1.
+
+``ci-43862a4``: the same on a clean clone of 43862a4 (release 2.2's build
+inputs with the first documents), empty HOME, alone on the machine from
+05:07: exit 0 in 2,377 s (39.6 minutes), against the aim of 30::
+
+    flow build/cts/4_2_cts.odb              done at    9.4 min
+    flow build/leakage/5_4_leakage.odb      done at   22.8 min
+    flow build/final/agusan_slrx.def        done at   22.9 min
+    step function                0.3 to    7.4 min,   7.1 min, exit 0
+    step early                   7.5 to   15.4 min,   7.8 min, exit 0
+    step equiv                  23.4 to   27.8 min,   4.4 min, exit 0
+    step eco                    23.4 to   34.6 min,  11.1 min, exit 0
+    step signoff-layout         23.4 to   39.3 min,  15.8 min, exit 0
+    step eco-equiv              34.6 to   39.5 min,   5.0 min, exit 0
+
+The flow's stage inputs are those of ci-ca070c0, whose flow reached the
+final DEF at 14.8 minutes and whose signoff-layout took 10.6; here the
+tree stage took 7.5 minutes and leakage recovery 6.7. The ECO lane (both
+ECOs, then the proof of release 2.2's netlist) now ends CI, 16 minutes
+after the final DEF.

@@ -105,3 +105,4 @@ signoff-b04bff0,b04bff0,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean 
 arrivals-b04bff0,b04bff0,final,fast,,,,,,,flow/port_arrivals.tcl on release 2.2's ECO layout (make eco3-port-arrivals): clk_core mean 311.0 ps at SS over every register, as release 2.1
 release-2.2,b04bff0,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx_eco3.toml --release -j 5 on the layout of signoff-b04bff0; SIGNOFF PASS 30 checks; record equal; 101 min beside four DRC draws
 drc-2.2-seeds,b04bff0,final,,,,,,0,,signoff run signoff/agusan_slrx_eco3.toml --only drc --seed 1..4 on release 2.2's layout: all pass; 308 distinct windows of 726 with the default draw
+ci-43862a4,43862a4,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, alone on the machine: exit 0 in 2377 s; flow to final DEF 22.9 min (14.8 in ci-ca070c0 on the same stage inputs); both ECOs 11.1; signoff-layout 15.8; ECO proof ends at 39.5 min

@@ -92,9 +92,8 @@ modes, the flow from synthesis through placement, clock tree, routing and
 repair to fill, GDS, the hand-off views and the spare map, and the
 metal-only ECOs on the spares. Release 2.2 passes sign-off and every own
 check but clock-duty and modeswitch-timed. CI passed a clean clone of
-b04bff0 in 44 minutes beside a layout build (run ci-b04bff0); it passed
-in 26 minutes alone on the machine before release 2.2's ECO joined it
-(run ci-ca070c0), against an aim of 30. The figures in this README come
+43862a4 (release 2.2's build inputs) in 40 minutes alone on the machine
+(run ci-43862a4), against an aim of 30. The figures in this README come
 from the runs named above, on the layouts of commits b04bff0 and c05a439.
 
 Open, with their figures in signoff/pending and the release records:
@@ -108,9 +107,10 @@ Open, with their figures in signoff/pending and the release records:
 - The mux output's high phase at SS is 0.44 ps shorter than release 1.3's,
   against an allowance of 0.1 ps for the new base layout of release 2.0
   (spares record).
-- CI within 30 minutes is shown only for a run alone on the machine
-  before release 2.2 (ci-ca070c0); with release 2.2's ECO the CI of
-  b04bff0 took 44 minutes beside a layout build.
+- CI took 40 minutes alone (ci-43862a4), against its aim of 30. The flow
+  to the final DEF took 22.9 minutes and signoff-layout 15.8, where the
+  same stage inputs took 14.8 and 10.6 in ci-ca070c0, and release 2.2's
+  ECO and its proof add 16 minutes after the final DEF.
 
 Listed misses and limits: the DRC deck runs on sampled windows (308
 of 726 with the five draws); the SRAMs are black boxes with typical views,
