@@ -106,3 +106,4 @@ arrivals-b04bff0,b04bff0,final,fast,,,,,,,flow/port_arrivals.tcl on release 2.2'
 release-2.2,b04bff0,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx_eco3.toml --release -j 5 on the layout of signoff-b04bff0; SIGNOFF PASS 30 checks; record equal; 101 min beside four DRC draws
 drc-2.2-seeds,b04bff0,final,,,,,,0,,signoff run signoff/agusan_slrx_eco3.toml --only drc --seed 1..4 on release 2.2's layout: all pass; 308 distinct windows of 726 with the default draw
 ci-43862a4,43862a4,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, alone on the machine: exit 0 in 2377 s; flow to final DEF 22.9 min (14.8 in ci-ca070c0 on the same stage inputs); both ECOs 11.1; signoff-layout 15.8; ECO proof ends at 39.5 min
+latency-b2b-2,release 2.3 patched RTL,,,,,,,,,runs/latency_back_to_back.py with WAIT 0..7 in the bench (106 RBs 256QAM DMRS 0/5/7 an RE every cycle): span 1 latency 2567 at WAIT 0/5/6/7 and 2568 at WAIT 1..4; worst 2568

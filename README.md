@@ -81,7 +81,8 @@ SS / TT / FF, with TNS 0 everywhere.
 
 With symbols back to back, faster than one per symbol period, a span that
 closes while the lane still drains an earlier one waits for it: up to
-2,567 cycles at 106 RBs (specification, Pipeline and latency).
+2,568 cycles at 106 RBs with an RE offered in every cycle (specification,
+Pipeline and latency).
 
 ## Status
 
@@ -97,6 +98,12 @@ check but clock-duty and modeswitch-timed. CI passed a clean clone of
 from the runs named above, on the layouts of commits b04bff0 and c05a439.
 
 Open, with their figures in signoff/pending and the release records:
+
+- Release 2.2 can give a set committed after hresetn to a slot whose
+  first RE was accepted before that COMMIT: a mark left by the commit
+  that hresetn dropped outlives it in the input buffer (interface
+  specification, Resets). A metal-only ECO on release 2.2's layout mends
+  it as release 2.3.
 
 - clock-duty and modeswitch-timed. Every buffer and mux cell of the kit
   falls more slowly than it rises, so the shortest clk_core phase stays
