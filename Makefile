@@ -22,7 +22,7 @@ LEAKAGE_DB := $(BUILD)/leakage/5_4_leakage.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 
 .PHONY: all synth floorplan place cts clock route eco leakage final check check-layout views early signoff FORCE
-all: views $(BUILD)/final/clock.txt eco2-all eco3-all
+all: views $(BUILD)/final/clock.txt eco2-all eco3-all eco4-all
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -363,7 +363,7 @@ FUNCTION_JOBS ?= $(shell nproc)
 TEST_CHECKS ?= lock,design,bench
 test:
 	signoff run signoff/$(TOP).toml --only $(TEST_CHECKS) -j $(FUNCTION_JOBS) --out $(BUILD)/signoff/ci
-	$(MAKE) eco3-function
+	$(MAKE) eco4-function
 	python3 -m pytest -q tests/test_model.py
 	tests/check_cases.sh
 	tests/units/run.sh $(BUILD)/units
@@ -462,13 +462,13 @@ ci-equiv: $(FINAL_DEF)
 
 # the patched RTLs' synthesis waits for the frozen one, then runs beside the flow
 ci-eco-synth: $(NETLIST)
-	$(call ci_step,eco-synth,$(MAKE) eco2-synth eco3-synth)
+	$(call ci_step,eco-synth,$(MAKE) eco2-synth eco3-synth eco4-synth)
 
 # The ECOs run beside the proof of the frozen netlist, without their GDS, and only the last ECO's
 # netlist is proven here, since the proofs in series had made the longest chain after the final DEF.
 ci-eco: $(FINAL_DEF) ci-eco-synth
-	$(call ci_step,eco,$(MAKE) $(ECO3_FINAL_DEF))
-	$(call ci_step,eco-equiv,$(MAKE) eco3-equiv)
+	$(call ci_step,eco,$(MAKE) $(ECO4_FINAL_DEF))
+	$(call ci_step,eco-equiv,$(MAKE) eco4-equiv)
 
 ci-signoff-layout: $(FINAL_DEF)
 	$(call ci_step,signoff-layout,$(MAKE) signoff-layout)
@@ -483,11 +483,11 @@ SIGNOFF_LAYOUT_CHECKS ?= placement,macros,grid,routing,constrained,exceptions,sd
 signoff-layout: $(FINAL_DEF)
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_LAYOUT_CHECKS) -j $(SIGNOFF_LAYOUT_JOBS) --out $(BUILD)/signoff/layout
 
-# The release is the second ECO's layout: make signoff builds release 2.0's layout, release 2.1's
-# ECO on it and release 2.2's on that, and runs the last ECO's whole sign-off and own checks
-# (eco/eco3.mk).
+# The release is the third ECO's layout: make signoff builds release 2.0's layout, release 2.1's
+# ECO on it, release 2.2's on that and release 2.3's on release 2.2's, and runs the last ECO's whole
+# sign-off and own checks (eco/eco4.mk).
 .PHONY: signoff-frozen
-signoff: eco3-signoff
+signoff: eco4-signoff
 
 # The whole sign-off of release 2.0's final layout, recorded in runs/signoff.csv, then the project's
 # own checks on the same layout. Every step runs; the target fails unless sign-off ends in SIGNOFF
@@ -540,3 +540,4 @@ pin-tables-check:
 
 include eco/eco2.mk
 include eco/eco3.mk
+include eco/eco4.mk

@@ -23,7 +23,7 @@ folder.
    * - ``make test``
      - lock, design and testbench of the locked sources by sign-off, then
        lock, design, testbench, coverage and mutants of the patched copy of
-       release 2.2 (``make eco3-function``); model self-test; cases against
+       release 2.3 (``make eco4-function``); model self-test; cases against
        the generator; unit benches
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``eco``, ``leakage``, ``final``
      - the flow, one database per stage, under build/; placement inserts the
@@ -63,19 +63,23 @@ folder.
    * - ``make eco3-final``, ``make eco3-timing``, ``make eco3-timing-final``
      - release 2.2's ECO on release 2.1's layout, the same stages with both
        patches; the change's paths before and after routing
+   * - ``make eco4-final``, ``make eco4-timing``, ``make eco4-timing-final``
+     - release 2.3's ECO on release 2.2's layout, the same stages with the
+       three patches
    * - ``make signoff``
-     - release 2.0's layout, release 2.1's ECO on it and release 2.2's on
-       that, the last layout's views, the whole sign-off of
-       ``signoff/agusan_slrx_eco3.toml`` with ``--record``, then the own
-       checks on that layout (check-layout, check-spares with both ECOs'
-       used spares and the broken copies, scan shift, netlist and
+     - release 2.0's layout, release 2.1's ECO on it, release 2.2's on
+       that and release 2.3's on release 2.2's, the last layout's views, the
+       whole sign-off of ``signoff/agusan_slrx_eco4.toml`` with
+       ``--record``, then the own checks on that layout (check-layout,
+       check-spares with the three ECOs' used spares and the broken copies, scan shift, netlist and
        mode-switch runs with the patched bench, reset sweep, clock duty,
        timed mode switch, views-check, equivalence with the patched RTL);
        fails unless SIGNOFF PASS and every own check passes.
-       ``make eco2-signoff`` and ``make signoff-frozen`` do the same for
-       release 2.1's and release 2.0's layouts
+       ``make eco3-signoff``, ``make eco2-signoff`` and ``make
+       signoff-frozen`` do the same for release 2.2's, 2.1's and 2.0's
+       layouts
    * - ``make port-arrivals``, ``make eco2-port-arrivals``,
-       ``make eco3-port-arrivals``
+       ``make eco3-port-arrivals``, ``make eco4-port-arrivals``
      - the clock arrivals at the port registers of the final layout and of
        the ECO layout, as the integration notes give them
    * - ``make resets``, ``make resets-final``
@@ -100,9 +104,9 @@ folder.
 
 CI (``.ci/run``, which installs pytest and runs ``make ci``) runs in two
 lanes. The flow builds the final layout on eight threads, then proves its
-netlist (``equiv``) and, beside the proof, builds release 2.1's and
-release 2.2's ECOs on it (without their GDS) and proves the last netlist
-against the patched RTL (``eco3-equiv``); both patched copies are
+netlist (``equiv``) and, beside the proof, builds release 2.1's, 2.2's
+and 2.3's ECOs on it (without their GDS) and proves the last netlist
+against the patched RTL (``eco4-equiv``); the three patched copies are
 synthesized beside the flow. Beside it, on the remaining cores, run
 sign-off's lock, design and bench of the locked sources and the patched
 copy's lock, design, bench, coverage and mutants, the placed layout's
@@ -430,3 +434,19 @@ the four-state runs and the reset sweep with the patched bench (``make
 eco3-netsim``, ``make eco3-resets``), the timed rate run includes the rate
 case (``make eco3-modeswitch-timed``), and equivalence proves the netlist
 equal to the patched RTL (``make eco3-equiv``).
+
+Release 2.3's patch adds two cases to stall_llr. In the first, two slots
+of one set go in with llr_ready low, the same set is committed again, a
+third slot's first two REs are taken before its first DMRS symbol waits
+for an H store location, hresetn is asserted for 150 ns, and a set with
+another modulation is committed. In the second, the slot after the two is
+one that ends after its first RE: that RE waits for an H store location,
+the same set is committed, the next slot's grid_first is taken as the
+second buffered RE, and hresetn and the new set follow as before. Each
+checks the LLRs of the slot that started before the new COMMIT and that
+CFG_PENDING stays set until the next slot's first RE is taken. On release
+2.2's RTL stall_llr fails at the first beat of the third slot (it leaves
+as QPSK), and each of the two flag clears, taken out alone, is caught by
+one of the two cases (ECO record of release 2.3). The same own checks run
+on release 2.3's netlist (``make eco4-netsim``, ``make eco4-resets``,
+``make eco4-modeswitch-timed``, ``make eco4-equiv``).

@@ -3,6 +3,8 @@
 python3 flow/eco_edit.py START.json PATCHED.json RECIPE.json SPARES.txt EDIT.json [--prefix NAME] [--domain hclk]
     [--earlier EDIT.json ...]
 
+An earlier ECO's registers, which stand on spares, are named by their RTL names in the recipe.
+
 The recipe names the start signals that the edit reads by their function (registers, ports, their
 decodes and the words of registers' D nets) or as a register's D or QN net, the gates of spare types that it adds, the register pins
 that it drives, and the start registers whose output loads it moves to a gate's output. Each
@@ -58,6 +60,10 @@ for seed in (1, 2):
     netlists[seed] = (start, words)
 start = netlists[1][0]
 registers = {logic.register_key(name): name for name in start.cells if start.kind(name) == "ff"}
+# an earlier ECO's registers stand on spares, and the recipe names them as the RTL does
+for path in arguments.earlier:
+    for key, spare in json.load(open(path))["registers"].items():
+        registers[key] = spare
 
 
 def location(name):
@@ -72,7 +78,7 @@ def resolve(name, text):
         def register(key):
             if key not in registers:
                 sys.exit(f"eco edit: no start register {key} for {name}")
-            return netlist.source(f"reg:{key}")
+            return netlist.source(f"reg:{logic.register_key(registers[key])}")
 
         def port(key):
             if key not in netlist.ports:
