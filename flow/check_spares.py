@@ -740,11 +740,20 @@ def read_chains(map_path, order_path):
 
 
 def read_used(paths):
+    """The used spares and the net of each pin, after every edit in order: a later edit may rewire a
+    pin of a spare that an earlier edit used (its drives)."""
     used = {}
     for path in paths:
         with open(path) as text:
-            nodes = json.load(text)["nodes"]
-        for node in nodes.values():
+            edit = json.load(text)
+        for drive in edit.get("drives", []):
+            cell, pin, old, new = drive
+            if cell in used:
+                if used[cell]["pins"].get(pin) != old:
+                    raise ReadError(f"{path} rewires {cell} {pin} from {old}, which the earlier edit has on "
+                                    f"{used[cell]['pins'].get(pin)}")
+                used[cell] = dict(used[cell], pins=dict(used[cell]["pins"], **{pin: new}))
+        for node in edit["nodes"].values():
             if node["spare"] in used:
                 raise ReadError(f"{path} uses {node['spare']}, which an edit has used already")
             used[node["spare"]] = node
