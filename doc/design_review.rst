@@ -11,8 +11,9 @@ override, the engineering change order of release 1.3, P1 to P6 from the
 review of the spare plan of release 2.0, F1 to F5 from the review of a
 faster speed grade, which was not built, and T1 to T4 from the review of
 release 2.1's store-error flag, a change made on the spares in metal only,
-and C1 and C2 from two faults found in release 2.1 and mended in release
-2.2. The last column names the test or
+C1 and C2 from two faults found in release 2.1 and mended in release
+2.2, and C3 from a fault found in release 2.2 and mended in release 2.3.
+The last column names the test or
 run that covers each one. Runs are those of the top-level testbench
 (``+test=NAME``) unless another script is named.
 
@@ -365,7 +366,7 @@ run that covers each one. Runs are those of the top-level testbench
        while STORE_ERR and IRQ_EN[8] are still set.
      - The new term is ANDed with the synchronized bus reset, as every new
        term into an existing register's D is.
-     - reset_core's STORE_ERR part (hresetn with both bits set); eqcheck
+     - reset_core's STORE_ERR part (hresetn with both bits set); the equivalence proof
        of the ECO's netlist
    * - T4
      - medium
@@ -395,3 +396,15 @@ run that covers each one. Runs are those of the top-level testbench
        unless the clock report counts the 26 memory clock pins.
      - make eco3-check-layout; two broken copies of the clock report
        (60.4 ps, 25 memory pins) fail it (ECO record of release 2.2)
+   * - C3
+     - serious
+     - A first RE's flag was cleared only by adoption, so when hresetn
+       dropped a commit while that RE waited in the input buffer, the
+       flag outlived the request and the slot claimed the next COMMIT,
+       which came after it had started.
+     - Both flags of the input buffer clear in any cycle with take low, so
+       a slot claims a set only with the request that clk_core had seen
+       when its first RE was accepted (release 2.3).
+     - stall_llr (hresetn while the third slot's first RE, or the first
+       RE of a slot opened by an early grid_first, waits; then a new set),
+       which fails on release 2.2's RTL; make eco4-equiv

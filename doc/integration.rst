@@ -5,6 +5,18 @@ Agusan-SLRX is delivered as one flat hard block, ``agusan_slrx``, for the
 ASAP7 kit. This page gives what chip integration needs beyond the ports and
 registers of the interface specification.
 
+Release 2.3 mends a fault of release 2.2 around hresetn: a slot whose
+first RE the port accepted after clk_core had seen a commit, and which
+still waited in the input buffer when hresetn dropped that commit, could
+take the next set committed, after it had started. A slot now claims a
+set only with the request that clk_core had seen when its first RE was
+accepted (interface specification, Resets). The change is in metal and
+vias only on release 2.2's layout: 2 spare inverters and 2 spare NOR2
+gates in the input port's logic, with no cell added, moved or removed and
+the fill unchanged. The routing of 10 nets changed, so the hand-off views
+are written again, and the spare map marks the cells that the three
+changes used.
+
 Release 2.2 changes which slot takes a committed configuration: the first
 slot whose first RE the port accepts after clk_core has seen the COMMIT
 (interface specification, Requests that meet). Release 2.1 gave the set to
@@ -115,19 +127,21 @@ three register groups (the DMRS smoothing queue and window and the LLR skid
 buffer), and 13 in the lane. All of them are RVT cells, chosen before the
 tree is built, so the tree balances the gated registers with the others.
 
-On the layout of release 2.2 the skew of clk_core over all its sinks, the
+On the layout of release 2.3 the skew of clk_core over all its sinks, the
 13,719 flops and the 26 memories' clock pins, is 36.5 ps at SS in both
 functional modes; the memories arrive 5.2 to 26.0 ps after the flops' mean,
-inside the flops' spread. Its insertion from the PLL pins is 374.1 ps
-(clk_fast) and 364.0 ps (clk_slow) (``make eco3-check-layout`` in the clean
-clone of b04bff0; release 2.1: 36.4, 374.1 and 363.9 ps).
+inside the flops' spread. Its insertion from the PLL pins is 374.2 ps
+(clk_fast) and 364.0 ps (clk_slow) (``make eco4-check-layout`` in the clean
+clone of 725e695; release 2.2: 36.5, 374.1 and 364.0 ps).
 
 The clock arrives at the port registers as in the table below, from the
-run arrivals-b04bff0 on release 2.2's routed database and extracted
-parasitics (``make eco3-port-arrivals``). Release 2.1's (arrivals-c05a439)
+run arrivals-43465ef on release 2.3's routed database and extracted
+parasitics (``make eco4-port-arrivals``), equal to release 2.2's
+(arrivals-b04bff0) in every figure. Release 2.1's (arrivals-c05a439)
 differ by at most 0.2 ps; the two spare registers that release 2.1 wired
 to the bus joined the AHB inputs (599 registers, 597 before), and release
-2.2's three lie behind the input buffer, in no port group. Each figure is
+2.2's three lie behind the input buffer, in no port group (release 2.3
+adds no register). Each figure is
 the arrival of the rising edge at a register's
 clock pin after the edge at the board clock pin, midway between early and
 late, given as the mean over the registers of a group with the earliest
@@ -145,7 +159,7 @@ Sign-off extracts its own parasitics, on which the arrivals come out a few
 picoseconds later (316.0 ps for every clk_core register in FAST at SS
 against 311.0 ps above). Its port skew check puts every port register
 within 14.6 ps of its clock's mean arrival in FAST and SLOW and within
-29.5 ps in SHIFT (run signoff-b04bff0, as signoff-c05a439).
+29.5 ps in SHIFT (run signoff-725e695, as signoff-b04bff0).
 
 With these budgets every mode meets its port timing at every corner. The
 tightest port paths are as follows:
@@ -188,10 +202,10 @@ integration uses (OpenROAD for the abstract, layout and netlist, OpenSTA for
 the models and constraints, KLayout for the GDS) and reads the routed
 database with the place-and-route tool that wrote it. It fails on any load
 error, missing file or disagreement. The figures below come from
-``make eco3-views-check`` on the views of release 2.2, in ``make signoff``
-on the clean clone of commit b04bff0. Release 2.2's views are written again
-from the ECO layout; beside the new logic they differ from release 2.1's
-only in the routing of 69 nets, and every model arc moved by less than the
+``make eco4-views-check`` on the views of release 2.3, in ``make signoff``
+on the clean clone of commit 725e695. Release 2.3's views are written again
+from the ECO layout; beside the new logic they differ from release 2.2's
+only in the routing of 10 nets, and every model arc moved by less than the
 tolerance.
 
 The models treat the on-chip variation derate of the block's constraints
@@ -229,12 +243,12 @@ same layout.
        straps
      - OpenROAD 26Q2, with the kit's technology, cell and memory LEF
      - Die 216.864 x 325.35 um at the origin. 251,894 instances (122,563
-       with signal pins, the others fill, tap and decap cells), 132,373
-       signal nets (release 2.1: 132,344) and 402 pins, equal to the
+       with signal pins, the others fill, tap and decap cells), 132,377
+       signal nets (release 2.2: 132,373) and 402 pins, equal to the
        netlist's counts.
-   * - ``6_final.odb`` (in ``build/eco3/final``), routed database
+   * - ``6_final.odb`` (in ``build/eco4/final``), routed database
      - The place-and-route tool 0.25.0
-     - Schema revision 0.139. 251,894 instances, 132,373 signal nets, 402
+     - Schema revision 0.139. 251,894 instances, 132,377 signal nets, 402
        pins and the die, all equal to the DEF.
    * - ``agusan_slrx.lef``, abstract
      - OpenROAD 26Q2
@@ -250,7 +264,7 @@ same layout.
        fakeram_256x128, 4 fakeram_256x64, 2 fakeram7_128x64).
    * - ``agusan_slrx.v``, netlist with the physical cells
      - OpenROAD 26Q2
-     - Links with 251,894 instances, 132,373 nets and 400 ports (the DEF's
+     - Links with 251,894 instances, 132,377 nets and 400 ports (the DEF's
        pins without VDD and VSS). OpenSTA reads the decap, fill and tap
        cells as empty boxes.
    * - ``agusan_slrx.spef``
@@ -394,13 +408,15 @@ or change its master, since that changes the base layers.
 Release 2.1 used 22 spares: both registers of group g063 and gates of
 g052, g062, g063, g074 and g106 (ECO record of release 2.1). Release 2.2
 used 32 more: three registers of g060 and g061 and gates of g050, g051,
-g060, g061, g062, g070, g071 and g072 (ECO record of release 2.2). The
-spare map gives, for each used cell, the change that took it and the
-cell's name in its edit; ``make eco3-check-spares`` judges the used cells
-as connected cells and the free ones as release 2.0's check does. 2,730
-spares stay free, among them 227 registers, 342 NAND2, 339 NOR2, 220
-AO22, 219 AOI22, 231 OAI22, 232 XOR2, 226 INV and 694 BUFx4f, and all
-2,503 free outputs keep their M2 landing.
+g060, g061, g062, g070, g071 and g072 (ECO record of release 2.2).
+Release 2.3 used 4 more: two inverters of g060 and g071 and two NOR2 of
+g060 and g061 (ECO record of release 2.3). The spare map gives, for each
+used cell, the change that took it and the cell's name in its edit;
+``make eco4-check-spares`` judges the used cells as connected cells and
+the free ones as release 2.0's check does. 2,726 spares stay free, among
+them 227 registers, 342 NAND2, 337 NOR2, 220 AO22, 219 AOI22, 231 OAI22,
+232 XOR2, 224 INV and 694 BUFx4f, and all 2,499 free outputs keep their
+M2 landing.
 
 Resets
 ------
@@ -430,7 +446,10 @@ synchronizers are bypassed.
        start after the release takes it.
    * - hresetn alone
      - the registers clear except RATE, and a pending commit is dropped.
-       Traffic goes on with the configuration in force. A rate switch
+       Traffic goes on with the configuration in force; a slot that had
+       claimed the dropped set and still waits in the input buffer may
+       run on either set, and a set committed after the reset goes to a
+       later slot. A rate switch
        whose clock select has not moved is abandoned; one whose select has
        moved completes without RATE_DONE.
    * - both

@@ -270,8 +270,8 @@ Timed mode-switch run
 
 The timed run simulates the final netlist with the layout's delays (SDF at
 SS with the late values, at FF with the early ones) through every rate
-switch of the ``rate`` case (eight in the locked cases, nine in release
-2.2's). It drives and samples the stream ports as
+switch of the ``rate`` case (eight in the locked cases, nine in releases
+2.2's and 2.3's). It drives and samples the stream ports as
 the neighbouring blocks do under the port constraints. The neighbour's
 clock edge is placed at the mean clk_core arrival at the block's registers
 after the board clock edge. For clk_fast this is the arrival that the

@@ -163,7 +163,7 @@ Clock duty (``make clock-duty``): shortest phase 469.05 ps (low) at the register
 471.57 ps (high) at FF, 473.67 / 474.76 ps at the mux output, the same as run ``phase-b3``.
 
 views-check passes on the release views: every view reads back, the routed database in the
-place-and-route tool (laypnr 0.25.0, schema 0.139) equals the DEF, and every model arc lies
+place-and-route tool (0.25.0, schema 0.139) equals the DEF, and every model arc lies
 within its tolerance (largest difference -6.4 ps, SHIFT SS grid_ready late fall, limit 10.9 ps).
 
 Reset sweep on the final netlist: 12 of 12 cases, 474 points. Scan shift: 34,469 bits, none

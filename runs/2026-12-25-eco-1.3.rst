@@ -161,7 +161,7 @@ What failed on the way
 - Signatures of 256 and 8,192 cycles missed some read-back bits: a CFG_DOPPLER
   read is a 10-bit decode that random cycles rarely hit. 65,536 cycles found
   all 19 changed registers.
-- The first plan matched nets by signature alone. eqcheck left the ECO's
+- The first plan matched nets by signature alone. The equivalence proof left the ECO's
   netlist undecided against the patched RTL (exit 2), and against the
   patched synthesis it found ``ahb_hrdata[4]`` and ``[6]`` different (exit 1,
   suspect ``eco1_g80``): a start net that agreed on every random cycle but

@@ -66,7 +66,7 @@ The project's own checks on the ECO layout (build/signoff/eco2-own.txt)::
     eco2-signoff: a step failed
 
 ``make signoff`` therefore ended in error after 96 minutes, as it does
-while clock-duty and modeswitch-timed stay open. eqcheck proved the ECO's
+while clock-duty and modeswitch-timed stay open. The equivalence proof showed the ECO's
 netlist equal to the patched RTL (EQUIVALENT, 3,594 compare points,
 213 s), and views-check read every view back with a largest model
 difference of 1.5 ps (SHIFT SS, llr_data[129]).

@@ -72,7 +72,7 @@ The project's own checks on the ECO layout (build/signoff/eco3-own.txt)::
     eco3-equiv pass
 
 ``make signoff`` therefore ended in error after 87 minutes (exit 2), as it
-does while clock-duty and modeswitch-timed stay open. eqcheck proved the
+does while clock-duty and modeswitch-timed stay open. The equivalence proof showed the
 ECO's netlist equal to the patched RTL (EQUIVALENT, 3,594 compare points,
 308 s), and views-check read every view back (251,894 instances, 132,373
 signal nets, 402 pins) with a largest model difference of 1.5 ps (SHIFT

@@ -67,9 +67,9 @@ signoff-cd1392a,cd1392a,final,fast,14.9,0.0,12.1,,0,,make signoff on a clean clo
 signoff-cd1392a,cd1392a,final,slow,337.8,0.0,12.1,,0,,make signoff; slow and shift setup +337.8 / +375.9 / +396.0 ps SS / TT / FF
 drc-cd1392a-seeds,cd1392a,final,,,,,,0,,sign-off drc --seed 1 to 4 on the layout of signoff-cd1392a; with its default draw 312 distinct windows of 726; no judged marker
 release-1.2,cd1392a,final,fast,14.9,0.0,12.1,,0,,signoff run --release -j 4 on the layout of signoff-cd1392a; SIGNOFF PASS 29 checks; record equal; a first run at -j 5 was ended by the out-of-memory killer
-eco1-first,f5a3f3d,final,fast,8.2,0.0,12.3,,0,,ECO of release 1.3 first layout (101 then 239 cells); eqcheck against the patched synthesis found ahb_hrdata[4] and [6] different from a signature match on a rare decode; nets with rare signatures are now built
+eco1-first,f5a3f3d,final,fast,8.2,0.0,12.3,,0,,ECO of release 1.3 first layout (101 then 239 cells); the equivalence proof against the patched synthesis found ahb_hrdata[4] and [6] different from a signature match on a rare decode; nets with rare signatures are now built
 eco1-grid,ef43f79,final,,,,,,0,,sign-off grid failed on 1014 supply pins of new cells and fill (fill stage read a DEF without supply rules); fixed; electrical failed on 55 slew pins at SS (0.54 ns)
-eco1-a25e7d4,a25e7d4,final,fast,8.6,0.0,12.3,,0,,ECO layout of release 1.3: 291 cells added (52 branch buffers, 145 gates sized to unit strength), none moved or removed; sign-off electrical and slack pass (--only); eqcheck EQUIVALENT; shortest clk_core phase 469.72 ps SS / 472.44 ps FF
+eco1-a25e7d4,a25e7d4,final,fast,8.6,0.0,12.3,,0,,ECO layout of release 1.3: 291 cells added (52 branch buffers, 145 gates sized to unit strength), none moved or removed; sign-off electrical and slack pass (--only); the equivalence proof EQUIVALENT; shortest clk_core phase 469.72 ps SS / 472.44 ps FF
 ci-aff98c2,aff98c2,final,,,,,,0,,CI on a clean clone with empty HOME: exit 0 in 2497 s (42 min) with make signoff of another clone sharing the machine; constraint gates in place of sign-off's three mode audits
 signoff-a25e7d4,a25e7d4,final,fast,14.8,0.0,12.1,,0,,make signoff on a clean clone: release 1.2's DEF rebuilt bit for bit, ECO of release 1.3, SIGNOFF PASS 29 checks (signoff/agusan_slrx_eco1.toml); cells_added 291 moved 0 removed 0; nets_rerouted 538; power 63.33 mW; own checks pass but clock-duty (469.72 / 472.44 ps) and modeswitch-timed
 signoff-a25e7d4,a25e7d4,final,slow,337.8,0.0,12.1,,0,,make signoff; slow and shift setup +337.8 / +375.9 / +396.0 ps SS / TT / FF
@@ -97,7 +97,7 @@ mutants-2.1-seed2,c05a439,,,,,,,,,signoff run signoff/agusan_slrx_eco2.toml --on
 release-2.1,c05a439,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx_eco2.toml --release -j 5 on the layout of signoff-c05a439; SIGNOFF PASS 30 checks; record equal; 63 min
 ci-ca070c0,ca070c0,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, alone on the machine: exit 0 in 1548 s; flow to final DEF 14.8 min; the ECO beside the proof; signoff-layout 10.6 min; ECO proof ends at 23.6 min
 eco-2.2-drafts,b04bff0,eco,fast,71.2,0.0,24.7,,,,make eco3-timing before routing (placement parasitics) through the edit at fast SS: mux on the compare -185.7; expect_first from the flag's next state -97.0 and -30.0; split by the load enable -21.8; claim registered and the enable buffered +7.7; adopt read nearest its logic +71.2 (hold FF +24.7)
-eco-2.2,b04bff0,final,fast,89.9,0.0,25.9,,0,,make eco3-timing-final through the edit on the routed ECO layout: setup fast SS +89.9 FF +511.9 slow SS +1139.6; hold FF +25.9 SS +70.2; whole design in the flow's timer as release 2.1 (fast SS +0.3 ps); 69 nets rerouted; eqcheck EQUIVALENT 3594 points
+eco-2.2,b04bff0,final,fast,89.9,0.0,25.9,,0,,make eco3-timing-final through the edit on the routed ECO layout: setup fast SS +89.9 FF +511.9 slow SS +1139.6; hold FF +25.9 SS +70.2; whole design in the flow's timer as release 2.1 (fast SS +0.3 ps); 69 nets rerouted; the equivalence proof EQUIVALENT 3594 points
 mutants-2.2-seed2,b04bff0,,,,,,,,,signoff run signoff/agusan_slrx_eco3.toml --only mutants --seed 2 on the patched RTL and bench: pass, 27 of 30 and 17 of 20; the six survivors of mutants-2.1-seed2; none in the change
 latency-b2b,b04bff0,,,,,,,,,runs/latency_back_to_back.py (106 RBs 256QAM DMRS 0/5/7 symbols back to back) in the bench on the patched RTL: span 1 latency 2567 cycles (span 1 closes 2544 cycles after span 0)
 ci-b04bff0,b04bff0,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, beside the layout build of signoff-b04bff0: exit 0 in 2649 s; flow to final DEF 27.5 min; both ECOs 10.4; signoff-layout 14.1; ECO proof ends at 44.1 min
@@ -106,4 +106,11 @@ arrivals-b04bff0,b04bff0,final,fast,,,,,,,flow/port_arrivals.tcl on release 2.2'
 release-2.2,b04bff0,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx_eco3.toml --release -j 5 on the layout of signoff-b04bff0; SIGNOFF PASS 30 checks; record equal; 101 min beside four DRC draws
 drc-2.2-seeds,b04bff0,final,,,,,,0,,signoff run signoff/agusan_slrx_eco3.toml --only drc --seed 1..4 on release 2.2's layout: all pass; 308 distinct windows of 726 with the default draw
 ci-43862a4,43862a4,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, alone on the machine: exit 0 in 2377 s; flow to final DEF 22.9 min (14.8 in ci-ca070c0 on the same stage inputs); both ECOs 11.1; signoff-layout 15.8; ECO proof ends at 39.5 min
-latency-b2b-2,release 2.3 patched RTL,,,,,,,,,runs/latency_back_to_back.py with WAIT 0..7 in the bench (106 RBs 256QAM DMRS 0/5/7 an RE every cycle): span 1 latency 2567 at WAIT 0/5/6/7 and 2568 at WAIT 1..4; worst 2568
+latency-b2b-2,43465ef,,,,,,,,,runs/latency_back_to_back.py with WAIT 0..7 in the bench (106 RBs 256QAM DMRS 0/5/7 an RE every cycle): span 1 latency 2567 at WAIT 0/5/6/7 and 2568 at WAIT 1..4; worst 2568
+eco-2.3,43465ef,final,fast,63.3,0.0,26.0,,0,,make eco4-final on release 2.2's final DEF (65ba02e4...): 4 spare gates (2 INV 2 NOR2 in g060 g061 g071); 10 nets routed (6 start 4 new) none outside the list no clock net; make eco4-timing-final through the used spares: setup fast SS +63.3 FF +502.4 slow SS +1113.0; hold FF +26.0 SS +70.4; whole design in the flow's timer as release 2.2; equivalence proof EQUIVALENT 3594 points
+mutants-2.3-seed2,43465ef,,,,,,,,,signoff run signoff/agusan_slrx_eco4.toml --only mutants --seed 2: 27 of 30 and 17 of 20; the six seed-2 survivors of releases 2.1 and 2.2; none in the new logic
+arrivals-43465ef,43465ef,final,fast,,,,,,,flow/port_arrivals.tcl on release 2.3's ECO layout (make eco4-port-arrivals): every row equal to arrivals-b04bff0 (release 2.2) to the tenth of a ps
+ci-a4b6f0f,a4b6f0f,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empty HOME, beside the sign-off run of a4b6f0f and the layout build of 725e695: exit 0 in 2600 s; flow to final DEF 24.9 min; the three ECOs 13.8 min beside the proof; signoff-layout 13.2; ECO proof ends at 43.3 min
+signoff-a4b6f0f,a4b6f0f,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone (build 38.9 min then make signoff): releases 2.0 to 2.2 rebuilt with their DEF digests; release 2.3 DEF e61b7feb...; SIGNOFF PASS 29 checks on agusan_slrx_eco4; own check eco4-check-spares-bad failed on the check's own fault (earlier edits' spare pins read without release 2.3's rewiring; fixed in 725e695); own checks after it stopped by hand for a clean run of 725e695
+signoff-725e695,725e695,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone (build 34.8 min then make signoff 67.8 min): releases 2.0 to 2.2 rebuilt with their DEF digests; release 2.3 DEF e61b7feb... (= working build and signoff-a4b6f0f); SIGNOFF PASS 29 checks on agusan_slrx_eco4; nets_rerouted 10; power 63.43 mW; skew 36.5 ps; own checks pass but clock-duty and modeswitch-timed (pending); release 2.3
+drc-2.3-seeds,725e695,final,,,,,,0,,signoff run signoff/agusan_slrx_eco4.toml --only drc --seed 1 and 2 -j 2 on release 2.3's layout (built in the clone of a4b6f0f, same DEF digest): both pass; 270 distinct windows of 726 with the default draw

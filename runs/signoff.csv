@@ -67,3 +67,20 @@ agusan_slrx_eco3,setup_slack_ns,0.006673
 agusan_slrx_eco3,synth_cells,93462
 agusan_slrx_eco3,timed_endpoints,113090
 agusan_slrx_eco3,wire_length_um,837448
+agusan_slrx_eco4,bench_lanes,1
+agusan_slrx_eco4,bench_latency_cycles,28
+agusan_slrx_eco4,bench_span_cycles,5087
+agusan_slrx_eco4,cell_area_um2,16029.5
+agusan_slrx_eco4,core_area_um2,69390.2
+agusan_slrx_eco4,die_area_um2,70556.7
+agusan_slrx_eco4,excepted_endpoints,3156
+agusan_slrx_eco4,exceptions,34
+agusan_slrx_eco4,hold_slack_ns,0.008891
+agusan_slrx_eco4,max_delays_ns,5.48688
+agusan_slrx_eco4,period_ns,0.95238
+agusan_slrx_eco4,power_mw,63.4286
+agusan_slrx_eco4,re_per_lane_cycle,1.0002
+agusan_slrx_eco4,setup_slack_ns,0.006673
+agusan_slrx_eco4,synth_cells,93892
+agusan_slrx_eco4,timed_endpoints,113090
+agusan_slrx_eco4,wire_length_um,837466
