@@ -172,10 +172,18 @@ A first release run (``signoff run signoff/agusan_slrx_eco4.toml
 beside the clean build of 725e695) was ended by the kernel's
 out-of-memory killer at 09:24, after 23 minutes and its equiv check (exit
 137, the sign-off process at 11 GB), when that build's ``make signoff``
-had started its own sign-off run beside it. A second,
-``release-2.3``, started at 10:30 on the layout of signoff-725e695, alone
-on the machine, with ``-j 6`` and its own ``--out``; its result is added
-here when it ends.
+had started its own sign-off run beside it. The second,
+``release-2.3``, ran on the layout of signoff-725e695 in the same clone,
+alone on the machine, with ``-j 6`` and its own ``--out``, from 10:30. It
+ended in SIGNOFF PASS with the release bars in 65 minutes, the record
+equal, so it measured the same layout as ``signoff-725e695``::
+
+    PASS  drc          3 of 3 items passed, 3200 s
+    PASS  mutants      2 of 2 items passed, 3221 s
+    PASS  sdc          32 of 32 items passed, 3887 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS agusan_slrx_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 CI
 --

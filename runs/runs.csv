@@ -114,3 +114,4 @@ ci-a4b6f0f,a4b6f0f,final,fast,,,,,0,,CI=true bash .ci/run on a clean clone, empt
 signoff-a4b6f0f,a4b6f0f,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone (build 38.9 min then make signoff): releases 2.0 to 2.2 rebuilt with their DEF digests; release 2.3 DEF e61b7feb...; SIGNOFF PASS 29 checks on agusan_slrx_eco4; own check eco4-check-spares-bad failed on the check's own fault (earlier edits' spare pins read without release 2.3's rewiring; fixed in 725e695); own checks after it stopped by hand for a clean run of 725e695
 signoff-725e695,725e695,final,fast,6.7,0.0,8.9,,0,16030,make signoff on a clean clone (build 34.8 min then make signoff 67.8 min): releases 2.0 to 2.2 rebuilt with their DEF digests; release 2.3 DEF e61b7feb... (= working build and signoff-a4b6f0f); SIGNOFF PASS 29 checks on agusan_slrx_eco4; nets_rerouted 10; power 63.43 mW; skew 36.5 ps; own checks pass but clock-duty and modeswitch-timed (pending); release 2.3
 drc-2.3-seeds,725e695,final,,,,,,0,,signoff run signoff/agusan_slrx_eco4.toml --only drc --seed 1 and 2 -j 2 on release 2.3's layout (built in the clone of a4b6f0f, same DEF digest): both pass; 270 distinct windows of 726 with the default draw
+release-2.3,725e695,final,fast,6.7,0.0,8.9,,0,,signoff run signoff/agusan_slrx_eco4.toml --release -j 6 on the layout of signoff-725e695 alone on the machine; SIGNOFF PASS 30 checks; record equal; 65 min (a first release run on the layout of signoff-a4b6f0f beside a build and a sign-off run was ended by the out-of-memory killer after 23 min)

@@ -50,7 +50,7 @@ clone of one commit, named by that commit.
 
 Release 2.3's figures come from the ECO layout of commit 725e695, in the
 runs `signoff-725e695` (`make signoff` on a clean clone, with its own
-checks) and `drc-2.3-seeds`. Release 2.2's come from the ECO layout of
+checks), `release-2.3` and `drc-2.3-seeds`. Release 2.2's come from the ECO layout of
 commit b04bff0, in `signoff-b04bff0`, `release-2.2` and `drc-2.2-seeds`.
 The release records break them down. Slack is in ps at SS / TT / FF, with
 TNS 0 everywhere.
@@ -81,7 +81,7 @@ TNS 0 everywhere.
 | Resets of 100 ns in every handshake cycle | next slot bit-exact | reset sweep | 12 of 12 | 12 of 12 |
 | Scan chains, 16, hclk apart | no bit wrong | scan shift | 34,989 bits | 34,989 bits |
 | Hand-off views | read back and agree | views-check | within 1.5 ps | within 1.5 ps |
-| Sign-off verdict | SIGNOFF PASS | `signoff` | PASS, 29 checks; release run 30 | PASS, 29 checks |
+| Sign-off verdict | SIGNOFF PASS | `signoff` | PASS, 29 checks; release run 30 | PASS, 29 checks; release run 30 |
 
 With symbols back to back, faster than one per symbol period, a span that
 closes while the lane still drains an earlier one waits for it: up to
